@@ -33,16 +33,24 @@ check-mutants:
 check-early: ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# sign off from a clean checkout: layout and views, the sign-off run, then the project's own checks
+# sign off from a clean checkout: both revisions to GDS, the views, both sign-off runs and the own checks
 # Every step runs even after a failure, so that one run shows every miss, and the target fails on any.
+# The second revision starts from the first revision's final layout, and is laid out and signed off
+# beside the first revision's views and sign-off run.
 OWN_CHECKS := check-clocks check-scan check-idle-power check-four-state
 signoff:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory closure || status=1; \
+	mkdir -p build/logs; \
+	$(MAKE) --no-print-directory signoff-eco > build/logs/signoff_eco.log 2>&1 & \
+	eco=$$!; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(FLOW_FINAL)/6_final.spef || status=1; \
+	  $(MAKE) --no-print-directory $$check CHECKS_RESULTS=$(FLOW_FINAL) CLOCK_SPEF=$(FLOW_FINAL)/6_final.spef || status=1; \
 	done; \
+	wait $$eco || status=1; \
+	cat build/logs/signoff_eco.log; \
 	echo "make signoff: exit status $$status"; \
 	exit $$status

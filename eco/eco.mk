@@ -5,9 +5,9 @@ ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCH := eco/late_change.patch
 ECO_CONFIG := signoff/aegirine_eq_eco.toml
 ECO_JOBS ?= 2
-ECO_COPY := Makefile design.json rtl tb model tests signoff flow scripts doc eco
+ECO_COPY := Makefile design.json rtl tb model tests signoff flow scripts doc eco runs
 
-.PHONY: eco-tree eco-bench eco-lockstep eco-function eco-mutants
+.PHONY: eco-tree eco-bench eco-lockstep eco-function eco-mutants signoff-eco
 
 # copy the tree and apply the patch, with no fuzz and no offset
 eco-tree:
@@ -35,3 +35,24 @@ eco-function: eco-tree
 # mutants drawn in the changed modules alone
 eco-mutants: eco-tree
 	cd $(ECO_TREE) && signoff run eco/changed_code.toml --only mutants -j $(ECO_JOBS) --out build/signoff_eco_changed
+
+# second revision: layout, sign-off run and own checks, from the patched copy
+# Paths count from the copy, whose build folder is $(ECO_DIR)/tree/build.
+ECO_FROM_TREE = ../../flow/results/ihp-sg13g2/aegirine_eq/$(ECO_VARIANT)
+ECO_SIGNOFF_JOBS ?= 6
+signoff-eco: eco-layout
+	status=0; \
+	mkdir -p build/logs; \
+	$(MAKE) --no-print-directory views-eco > build/logs/views_eco.log 2>&1 & \
+	views=$$!; \
+	cd $(ECO_TREE) && { \
+	  signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) --record || status=1; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECKS_RESULTS=$(ECO_FROM_TREE) \
+	      CLOCK_SPEF=$(ECO_FROM_TREE)/6_final.spef || status=1; \
+	  done; }; \
+	cd $(CURDIR); \
+	wait $$views || status=1; \
+	cat build/logs/views_eco.log; \
+	echo "signoff-eco: exit status $$status"; \
+	exit $$status

@@ -3,12 +3,12 @@
 ECO_SYNTH_VARIANT := eco_synth
 ECO_VARIANT := eco
 ECO_PLATFORM_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aegirine_eq
-ECO_START ?= $(ECO_PLATFORM_RESULTS)/base
+ECO_START ?= $(FLOW_FINAL)
 ECO_SYNTH := $(ECO_PLATFORM_RESULTS)/$(ECO_SYNTH_VARIANT)
 ECO_RESULTS := $(ECO_PLATFORM_RESULTS)/$(ECO_VARIANT)
-ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_THREADS ?= 6
 
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-layout views-eco
 
 # synthesize the patched RTL with the flow's own settings
 eco-synth: eco-tree
@@ -29,3 +29,8 @@ eco-layout: eco-synth
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_LAYOUT_THREADS) do-6_report do-gds
 	ls -l $(ECO_RESULTS)/6_final.*
+
+# hand-off views of the second revision
+views-eco:
+	$(MAKE) --no-print-directory views FLOW_FINAL=$(ECO_RESULTS) FLOW_VIEWS=$(FLOW_WORK)/views_eco \
+	  FLOW_LOGS=$(subst /results/,/logs/,$(ECO_RESULTS))

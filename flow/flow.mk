@@ -74,10 +74,8 @@ closure: $(CLOSURE_SPEF)
 	ls -l $(CLOSURE_RESULTS)/6_final.odb $(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_RESULTS)/6_final.v \
 	  $(CLOSURE_RESULTS)/6_final.spef
 
-# The final layout is that of the base variant
-# The closure ECO left six clock trunk nets open on run 20 (runs/closure_run.rst), so its variant is not
-# the design's layout until that is mended.
-FLOW_FINAL := $(FLOW_RESULTS)
+# The final layout is that of the closure ECO
+FLOW_FINAL := $(CLOSURE_RESULTS)
 
 # Hand-off views of the final layout, in $(FLOW_VIEWS):
 #   aegirine_eq.gds                       layout with the SRAM macros

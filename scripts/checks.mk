@@ -1,6 +1,6 @@
 # Project checks beside sign-off: clock tree, scan shift and idle power
 
-CHECKS_RESULTS := build/flow/results/ihp-sg13g2/aegirine_eq/base
+CHECKS_RESULTS := build/flow/results/ihp-sg13g2/aegirine_eq/closure
 CLOCK_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CLOCK_SPEF ?=
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v

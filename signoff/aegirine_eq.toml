@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aegirine_eq/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/aegirine_eq/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/aegirine_eq/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/aegirine_eq/closure/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/aegirine_eq/closure/6_final.gds"
 
 # Board drive and load at every port
 [[timing.port]]

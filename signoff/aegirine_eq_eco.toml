@@ -16,7 +16,7 @@ gds = "../../flow/results/ihp-sg13g2/aegirine_eq/eco/6_final.gds"
 # rather than by keep, because the cells swept from the old cones count as removed there, and their names
 # differ from one routed layout to the next.
 [frozen]
-start = "../../flow/results/ihp-sg13g2/aegirine_eq/base/6_final.odb"
+start = "../../flow/results/ihp-sg13g2/aegirine_eq/closure/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["u_regs.apr_weight*", "u_regs.apriori_weight*", "u_regs.u_apb.request_wdata[11]*"]
 reason = "the three new flops join existing clock leaves"

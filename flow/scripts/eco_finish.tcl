@@ -20,39 +20,60 @@ source_step_tcl PRE GLOBAL_ROUTE
 set block [ord::get_db_block]
 progress "read $::env(RESULTS_DIR)/5_2_eco_route.odb"
 
-# Repair antennas as the flow does after detailed routing
+# Hold the names of the first revision's diodes
 # repair_antennas names its diodes ANTENNA_0 and up in every session, and stops with a segmentation fault
-# where the first revision's diodes already hold those names. Those are renamed for the repair and get
-# their names back after it, and the new diodes are named for the change.
-proc repair_antennas_renamed {} {
-  set diodes {}
-  foreach inst [$::block getInsts] {
-    if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
-      lappend diodes $inst [$inst getName]
-      $inst rename "eco_held_[$inst getName]"
-    }
-  }
-  repair_antennas
-  foreach inst [$::block getInsts] {
-    if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
-      incr ::diode_count
-      $inst rename "eco_diode_$::diode_count"
-    }
-  }
-  foreach {inst name} $diodes {
-    $inst rename $name
+# where the first revision's diodes already hold those names. Those are renamed for this session, ahead of
+# any routing, since the detailed router loses a pin's access points when its cell is renamed between two
+# of its runs (DRT-1231 on run 20). They get their names back once routing is done.
+set held_diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+    lappend held_diodes $inst [$inst getName]
+    $inst rename "eco_held_[$inst getName]"
   }
 }
+progress "[expr {[llength $held_diodes] / 2}] diodes of the first revision renamed for the session"
 
-set diode_count 0
+# Take the clock trunk's wiring out
+# The detailed router breaks non-default-rule wires that it reads from the database once it rips them up
+# (DRT-0206 on four trunk nets on run 20), so the trunk is routed anew in this session, as in the flow.
+global_route -start_incremental
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk
+  }
+}
+global_route -end_incremental
+progress "$trunk clock trunk nets routed globally"
+
+# Repair antennas as the flow does after detailed routing
+# The first round of routing also routes the trunk, and runs whether or not a diode was added.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas_renamed
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  set violations [check_antennas]
+  if {$round > 1 && !$violations} break
+  if {$violations} {
+    repair_antennas
+  }
   detailed_route {*}$route_args
-  progress "antenna repair round [expr {$round + 1}] routed"
+  progress "antenna repair round $round routed, with $violations nets over the ratio before it"
 }
+
+# Name the new diodes for the change and give the first revision's back their names
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+    incr diode_count
+    $inst rename "eco_diode_$diode_count"
+  }
+}
+foreach {inst name} $held_diodes {
+  $inst rename $name
+}
+progress "$diode_count diodes added"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill the rows again and check the result

@@ -938,7 +938,12 @@ if {[env_var_equals ECO_STOP_AFTER_PATCH 1]} {
   exit
 }
 
-# Route the touched nets again
+# Route the touched nets and the clock trunk again
+# The detailed router breaks non-default-rule wires that it reads from the database once it rips them up,
+# so the trunk is routed anew in this session, as in the flow. Its cells and pins stay as they are.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { set ::touched($net) 1 }
+}
 set rerouted 0
 foreach net [array names touched] {
   if {[$net getWire] ne "NULL"} {
