@@ -113,8 +113,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Repair aims 20% below the slew and capacitance limits, since the cells that it adds have no extracted
 # parasitics until sign-off. Hold keeps the flow's margin. A delay cell is put at an endpoint that hold
 # repair leaves only where that endpoint has 1 ns of setup slack for it. Clock pins over 0.18 ns at the slow
-# corner (about 130 ps at typical, against sign-off's 150 ps) get their leaf split or its buffer moved, and
-# a port that meets logic directly gets a buffer.
+# corner (about 130 ps at typical, against sign-off's 150 ps) get their leaf split or its buffer moved, a
+# port that meets logic directly gets a buffer, and so does a logic cell whose net still misses the slew
+# limit after repair.
 export CLOSURE_SLEW_MARGIN = 20
 export CLOSURE_CAP_MARGIN = 20
 export CLOSURE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
@@ -125,6 +126,7 @@ export CLOSURE_CLOCK_SLEW = 0.18
 export CLOSURE_CLOCK_FAR = 100
 export CLOSURE_CLOCK_BUFFER = sg13g2_buf_8
 export CLOSURE_PORT_BUFFER = sg13g2_buf_4
+export CLOSURE_SLEW_BUFFER = sg13g2_buf_4
 
 # Fill cells only, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

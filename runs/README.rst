@@ -31,6 +31,9 @@ run  RTL                     density  stage reached                     WNS (ns)
 19   frozen (121e604)        0.60     clock tree and its repair [7]     -2.69 [3]  \-           -0.02 [3]  0         \-   \-           Clock tree built from the floorplan
 20   frozen (121e604) [8]    0.60     GDS, sign-off run                 -1.99 [6]  -303.5 [6]   -0.11 [6]  0         0    \-           Run 20
 21   frozen (121e604) [8]    0.60     detailed route [10]               -1.91 [9]  -290.2 [9]   \-         0         0    \-           Run 20
+22   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.1 [6]   0.03 [6]   \-        0    \-           Closure ECO with the clock trunk routed anew
+23   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -319.4 [6]   -0.05 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
+24   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.2 [6]   -0.01 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -53,6 +56,8 @@ column counts the detailed router's violations.
 [9] the flow's own figure after the repair on the global routes.
 
 [10] the stock clock tree on run 20's placement, routed with no violation and not finished.
+
+[11] judged by sign-off's routing, antenna, slack, clocks and electrical checks alone.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

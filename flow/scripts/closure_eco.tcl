@@ -86,21 +86,13 @@ progress "incremental global routing started"
 repair_antennas -ratio_margin $::env(CLOSURE_ANTENNA_MARGIN)
 progress "antennas of the routed nets repaired"
 
-# Read the parasitics again over a placement estimate
-# Without an estimate the repairs leave every net that they make with no parasitics (EST-0027), and judge
-# it as a bare pin load. The estimate gives those nets a wire, and the SPEF replaces it on every routed net.
-# Estimating ahead of global_route -start_incremental or repair_antennas stops the repairs with EST-0104.
-estimate_parasitics -placement
-read_spef -corner slow $::env(CLOSURE_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(CLOSURE_PARASITICS)/fast_1p32V_m40C.spef
-progress "parasitics read over the estimate"
-
 # Split clock leaves whose far sinks see a slow edge
 # Sign-off holds clock pins to 150 ps at the typical corner, and on run 20 the slow corner read 1.39 times
 # the typical slew at the worst pin, so pins over CLOSURE_CLOCK_SLEW at the slow corner are taken. A leaf
-# whose sinks are all far from its buffer gets the buffer moved to their middle, which keeps the number of
-# stages. Otherwise the far sinks, those beyond CLOSURE_CLOCK_FAR and beyond half the farthest sink's
-# distance, get a buffer of their own beside them.
+# whose sinks are all far from its buffer gets the buffer moved to their middle. Otherwise the far sinks,
+# those beyond CLOSURE_CLOCK_FAR and beyond half the farthest sink's distance, get a copy of the leaf
+# buffer beside them, fed from the same net as the leaf buffer. Both keep the number of stages, so the far
+# sinks' latency changes by little (a buffer added in series cost a port register 0.14 ns, run 23).
 proc middle {pins} {
   set x 0.0
   set y 0.0
@@ -119,11 +111,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set clock_far [expr {$::env(CLOSURE_CLOCK_FAR) * $dbu}]
 set clock_moved 0
-set clock_split 0
+set clock_copies 0
 dict for {net_name pins} $slow_clock_pins {
   set net [get_nets $net_name]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set driver_master [[$driver_inst getMaster] getName]
   set driver_place [middle [list $driver]]
   set sinks [get_pins -of_objects $net -filter "direction == input"]
   set distances {}
@@ -136,25 +129,33 @@ dict for {net_name pins} $slow_clock_pins {
   foreach pin $sinks distance $distances {
     if {$distance > $far_limit} { lappend far $pin }
   }
-  if {![llength $far]} {
-    puts "Closure ECO: clock net $net_name has [llength $pins] slow pins and no far sink"
+  if {![llength $far] || ![string match sg13g2_buf_* $driver_master]} {
+    puts "Closure ECO: clock net $net_name has [llength $pins] slow pins, [llength $far] far sinks and a $driver_master driver, left as it is"
     continue
   }
-  if {[llength $far] == [llength $sinks] && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
-    lassign [middle $far] x y
+  lassign [middle $far] x y
+  if {[llength $far] == [llength $sinks]} {
     $driver_inst setLocation $x $y
     incr clock_moved
     puts "Closure ECO: clock buffer [$driver_inst getName] moved to the middle of its [llength $far] sinks"
-  } else {
-    lassign [middle $far] x y
-    insert_buffer -buffer_cell $::env(CLOSURE_CLOCK_BUFFER) -load_pins $far \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_split -net_name clock_split_net
-    incr clock_split
-    puts "Closure ECO: [llength $far] far sinks of clock net $net_name given a buffer"
+    continue
   }
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] "clock_copy_$clock_copies"]
+  set copy_net [odb::dbNet_create $block "clock_copy_${clock_copies}_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach pin $far {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr clock_copies
+  puts "Closure ECO: [llength $far] far sinks of clock net $net_name given a copy of [$driver_inst getName]"
 }
-progress "[dict size $slow_clock_pins] clock nets with slow pins, $clock_moved leaf buffers moved, $clock_split split"
+progress "[dict size $slow_clock_pins] clock nets with slow pins, $clock_moved leaf buffers moved, $clock_copies copied"
 
 # Buffer every switching port that meets logic directly
 # Setup repair takes out port buffers on short port nets, and sign-off wants a buffer at each port that
@@ -207,6 +208,15 @@ foreach bterm [$block getBTerms] {
   puts "Closure ECO: port [$bterm getName] given $name"
 }
 progress "$port_count ports buffered"
+
+# Read the parasitics again over a placement estimate
+# Without an estimate the repairs leave every net that they make with no parasitics (EST-0027), and judge
+# it as a bare pin load. The estimate gives those nets a wire, and the SPEF replaces it on every routed net.
+# Estimating ahead of global_route -start_incremental or repair_antennas stops the repairs with EST-0104.
+estimate_parasitics -placement
+read_spef -corner slow $::env(CLOSURE_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(CLOSURE_PARASITICS)/fast_1p32V_m40C.spef
+progress "parasitics read over the estimate"
 report_state "after clock and port edits"
 set setup_edited [expr {min([worst_slack max slow], [worst_slack max fast])}]
 
@@ -254,6 +264,39 @@ for {set round 1} {$round <= 3} {incr round} {
   progress "round $round: $delayed hold endpoints given a $delay_cell at the pin"
   if {$delayed == 0} break
 }
+
+# Buffer the drivers of nets that still miss the slew limit on the extracted wires
+# Design repair judges a net on its placement estimate, which is far shorter than the routed wire of a
+# detoured net (an o21ai_1 gave 1.5 ns into 100 fF on run 23). Each such net that a logic cell drives gets
+# a buffer beside that cell, which takes the whole wire.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set slew_nets [get_full_name $net] $net }
+  }
+}
+set slew_buffers 0
+dict for {net_name net} $slew_nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$driver_inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_antenna* $master]} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [middle [list $driver]] x y
+  insert_buffer -buffer_cell $::env(CLOSURE_SLEW_BUFFER) -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_eco -net_name slew_eco_net
+  incr slew_buffers
+  puts "Closure ECO: net $net_name of $master [$driver_inst getName] given a $::env(CLOSURE_SLEW_BUFFER) at its driver"
+}
+progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
 report_state "after repair"
 
 # Stop on any loss of setup
@@ -281,7 +324,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-progress "$changed new or resized cells legalized"
+progress "$changed new, resized or moved cells legalized"
 
 # Remove the wiring of every net whose pins changed or moved
 set touched {}

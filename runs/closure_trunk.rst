@@ -1,0 +1,141 @@
+Closure ECO with the clock trunk routed anew
+============================================
+
+The closure ECO of run 20 met hold but left six clock trunk nets open, and the late change stopped in
+antenna repair on the same nets (Run 20, Late change on run 20). Runs 22 to 24 are closure ECOs on run
+20's final layout that mend this and take on the clock slew and port buffer misses. Each was judged by
+``signoff run`` with ``--only routing,antenna,slack,clocks,electrical`` on a copy of the design's
+configuration that reads the run's variant.
+
+Cause
+-----
+
+Every open trunk net carries the non-default rule of double width and spacing. In the flow, the trunk is
+routed in the same session as every other net, and later rounds of the detailed router in that session
+rip up and repair it without harm. In an ECO session the router reads the trunk's wires from the
+database, and once it rips them up to make room it leaves pieces behind. The late change's session
+stopped on its own connectivity check::
+
+   Error: clock_trunk_6 1 pin not visited #guides = 61
+   Error: checkConnectivity break, net clock_trunk_6
+   [ERROR DRT-0206] checkConnectivity error.
+
+The closure ECO's session passed that check, and sign-off found the opens.
+
+Fix
+---
+
+The closure and late-change stages now take out the wiring of every net with a non-default rule together
+with the nets that they reroute, and route them anew in their own session, as the flow does. Cells and
+pins of the trunk stay as they are. The late change's antenna stage routes the trunk again in its first
+round for the same reason.
+
+Run 22, the trunk routed anew
+-----------------------------
+
+Sign-off found no open and no routing violation, and no antenna miss. Hold is met at every corner in both
+modes, with 0.031 ns at the fast corner.
+
+Run 23, clock leaves and port buffers (the release's closure stage)
+--------------------------------------------------------------------
+
+Run 23 adds two edits ahead of the repairs. Clock pins over 0.18 ns at the slow corner (about 130 ps at the
+typical corner) had their leaf split, where most sinks sat near the leaf buffer and a few 250 to 300 um
+away, or had the leaf buffer moved to its sinks, where all of them were far. The cause was leaf nets of
+up to 190 fF that ran to registers placed far from their leaf buffer, for example a port register of
+the extrinsic output queue 300 um from the rest of its leaf. Ports that met logic with no buffer got one.
+
+The clock slew and port buffer items passed, but the far sinks' new buffer sat in series with the leaf
+buffer and made them later::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.54267 ns (at most 0.5),
+     u_interleave.u_ext_out.u_buffer.queue_tail[1]$_DFFE_PN0P_/CLK at 3.158, mean 2.616
+   fail hold/func/fast_1p32V_m40C: -0.050538 ns (at least 0), u_scheduler.move_pending$_DFFE_PN0P_/Q to
+     u_interleave.slot[1]$_DFFE_PP_/SCD; 2 of 10948 endpoints miss
+
+Thirteen pins on about seven nets that design repair judged on their placement estimate were over the slew
+limit once routed,
+the worst an ``o21ai_1`` that drives 100 fF of detoured wire in 1.5 ns.
+
+Run 24, leaf copies and slew buffers
+------------------------------------
+
+Run 24 gives far sinks a copy of their leaf buffer, fed from the leaf buffer's own input net, so that they
+keep their number of stages. After the repairs, each net that still misses the slew limit on the
+extracted wires gets a buffer beside its logic driver.
+
+Clock slew and port skew now pass. One hold endpoint of run 23 is left, by 8 ps::
+
+   fail hold/func/fast_1p32V_m40C: -0.007919 ns (at least 0), u_scheduler.move_pending$_DFFE_PN0P_/Q to
+     u_interleave.slot[1]$_DFFE_PP_/SCD; 1 of 10948 endpoints miss
+   fail slew/func/slow_1p08V_125C: 16 pins over; worst _243251_/A 1.394 ns (at most 1)
+
+The ``o21ai_1`` net of run 23 is mended, but 16 pins are over on nets that the closure's own timer saw
+within the limit. They are driven by a repair buffer (``fanout48282``) and by a hold delay cell whose net
+gained four antenna diodes in the antenna rounds after routing, and no repair looks at slew after those
+rounds. The hold endpoint's clock is a leaf whose buffer was moved, so its latency on the placement
+estimate differed from the extracted one by more than the hold margin.
+
+Results
+-------
+
+===========================================  ==================  ==================  ==================  ==================
+item (sign-off)                              run 20 (base)       run 22              run 23              run 24
+===========================================  ==================  ==================  ==================  ==================
+routing, opens                               pass                pass                pass                pass
+antenna                                      pass                pass                pass                pass
+setup, slow, func                            -1.99 ns            -1.99 ns            -1.99 ns            -1.99 ns
+hold, worst corner                           -0.11 ns, 74 ends   met (+0.031 ns)     -0.05 ns, 2 ends    -0.008 ns, 1 end
+slew misses, slow                            50                  6                   13                  16
+ports without a buffer                       5                   3                   0                   0
+clock pins over 150 ps, typical              17 (230 ps)         17 (229 ps)         0                   0
+port registers off the mean, slow            0 (0.40 ns)         0                   1 (0.54 ns)         0
+===========================================  ==================  ==================  ==================  ==================
+
+Run 22 ran 22 minutes on eight threads, runs 23 and 24 about 22 on six. Run 23 is the closure stage of
+commit f9464b7, which the release run uses.
+
+Late change on run 20 with the trunk routed anew
+------------------------------------------------
+
+``make eco-layout`` on run 20's base layout now finishes: 609 new cells, 23 cells of the first revision
+moved (at most 400), routed with no open. Its antenna stage took 30 minutes on four threads, half of it
+in the first round, which routes the trunk again. The first try of that stage stopped in its second
+round::
+
+   [ERROR DRT-1231] Pin ANTENNA_3/A does not have access point
+
+The diodes of the first revision had been renamed between two runs of the detailed router in one
+session. They are now renamed once, before any routing of the session, and get their names back after
+the last.
+
+Sign-off's layout checks on that second revision (routing, antenna, frozen, goals, equiv, slack, clocks
+and electrical, run from the patched copy with the base layout as the [frozen] start) passed routing
+(no open), equivalence with the resynthesized patched RTL and frozen, with sign-off's own count of 23
+cells moved, 612 added, 271 removed and 58 resized. The goals item could not judge the figures that a
+partial run leaves out. The rest failed::
+
+   fail nets: 1 nets break an antenna rule: net42881 on Metal3 at u_interleave.u_apr_in.u_gate.u_gate/SCE
+     (ratio 251.87, at most 200.00)
+   fail slew/func/slow_1p08V_125C: 128 pins over; worst wire48315/A 2.454 ns (at most 1)
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_apr_mem1.rdata[4]$_DFF_P_/Q 313 fF
+   fail port_buffers: 6 ports meet logic with no buffer or pad between: apb_pwdata[11], scan_in[1], ...
+   fail setup/func/slow_1p08V_125C: -3.6765 ns (at least 0), u_trellis.enter_group[1]$_DFF_P_/Q to
+     u_trellis.u_canceller.window_values[0][0]$_DFF_P_/D; 338 of 10961 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.10954 ns (at least 0), 74 of 10954 endpoints miss
+   fail slew/func/typ_1p20V_25C: 223.04 ps (at most 150), ...queue_tail[1]$_DFFE_PN0P_/CLK; 24 of 4940
+     pins over
+
+Hold and clock slew are those of the base layout that it started from.
+
+The worst path is the canceller's window path of the first revision (-1.96 ns) with 13 cells of the
+patch's weighting in series, 4.9 ns of them, behind an ``nand3_1`` that now drives 119 fF to the room
+beside the a-priori read register. The patch weights the value after the read register, in the
+canceller's lane, so its logic adds to a path that already failed. Weighting the value ahead of the
+read register would give the logic a cycle of its own with the same outputs.
+
+Not run or not checked
+----------------------
+
+DRC, LVS, IR drop and the own checks were not run on runs 22 to 24 or on this late-change layout. The
+late change here started from the base layout, not from a closure layout.
