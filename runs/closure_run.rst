@@ -34,11 +34,16 @@ clock slew over 150 ps, typical corner      50 pins, 314 ps             17 pins,
 antenna nets                                1                           0
 static IR drop, VDD / VSS                   3.85% / 0.39%               0.10% / 0.14%
 netlist against the RTL                     937 registers off           pass
-clock insertion, slow corner                3.82 ns                     2.53 ns
-clock skew, slow / typical / fast           0.96 / 0.61 / 0.49 ns       0.56 / 0.43 / 0.35 ns
-SRAM clock lead, slow corner                0.23 early to 0.11 late     0.22 to 0.02 ns early
+clock insertion, slow corner [1]            3.82 ns                     3.03 ns
+clock skew, slow / typical / fast [1]       0.96 / 0.61 / 0.49 ns       0.76 / 0.52 / 0.41 ns
+SRAM clock lead, slow corner [1]            0.23 early to 0.11 late     0.29 early to 0.25 late
 idle power                                  5.0%                        5.6%
 ==========================================  ==========================  ==========================
+
+[1] ``make check-clocks`` on 6_final.odb and 6_final.spef of run 20, run again after run 24. This record
+first gave 2.53 ns of insertion and 0.56 / 0.43 / 0.35 ns of skew from the same check, which could not
+be reproduced on the same files. Sign-off's own clock arrivals agree with the new figures (the latest
+port register at 3.02 ns at the slow corner, against a mean of 2.62 ns).
 
 Sign-off's own lines for the misses of run 20::
 
@@ -73,8 +78,10 @@ Hold misses at the slow and typical corners are three and twelve SRAM data input
 and at the fast corner 74 scan inputs behind the interleave unit, by up to 0.11 ns. The flow repaired
 them on the global-route estimate.
 
-The clock tree meets insertion, skew and the SRAM lead at every corner on the extracted layout. Clock
-slew is over 150 ps at the typical corner on a few leaf pins of the extrinsic output queue.
+The clock tree meets insertion, skew and the SRAM lead at the typical and fast corners on the extracted
+layout. At the slow corner the latest sink (``u_ext_mem1.read_issued``) is reached at 3.03 ns and the
+earliest SRAM clock pin (``u_smp_mem3``) at 2.27 ns, so insertion misses by 0.03 ns and skew by 0.16 ns.
+Clock slew is over 150 ps at the typical corner on a few leaf pins of the extrinsic output queue.
 
 Closure ECO on run 20
 ---------------------

@@ -90,7 +90,14 @@ slew misses, slow                            50                  6              
 ports without a buffer                       5                   3                   0                   0
 clock pins over 150 ps, typical              17 (230 ps)         17 (229 ps)         0                   0
 port registers off the mean, slow            0 (0.40 ns)         0                   1 (0.54 ns)         0
+insertion, slow (make check-clocks)          3.03 ns             2.97 ns             3.11 ns             2.99 ns
+skew, slow / typical (make check-clocks)     0.76 / 0.52 ns      0.70 / 0.51 ns      0.84 / 0.63 ns      0.73 / 0.56 ns
 ===========================================  ==================  ==================  ==================  ==================
+
+The clock figures are from ``make check-clocks`` on each run's 6_final.odb and 6_final.spef. Insertion
+and skew miss at the slow corner on run 20 already (the latest sink at 3.03 ns, the earliest SRAM clock
+pin at 2.27 ns). Rerouting the trunk in run 22 took 0.05 ns off both. The leaf edits of run 24 leave
+them within 0.03 ns of run 22, and those of run 23 added 0.14 ns, which is why run 24 replaced them.
 
 Run 22 ran 22 minutes on eight threads, runs 23 and 24 about 22 on six. Run 23 is the closure stage of
 commit f9464b7, which the release run uses.
