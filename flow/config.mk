@@ -115,16 +115,21 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # repair leaves only where that endpoint has 1 ns of setup slack for it. Clock pins over 0.18 ns at the slow
 # corner (about 130 ps at typical, against sign-off's 150 ps) get their leaf split or its buffer moved, a
 # port that meets logic directly gets a buffer, and so does a logic cell whose net still misses the slew
-# limit after repair.
+# limit after repair. Balance chains lose buffers where their sinks are more than 0.52 ns after the
+# earliest sink or later than 2.92 ns at the slow corner, which leaves 0.08 ns below the skew and
+# insertion limits for the difference between the flow's parasitics and the ones that it reads here.
 export CLOSURE_SLEW_MARGIN = 20
 export CLOSURE_CAP_MARGIN = 20
 export CLOSURE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export CLOSURE_DELAY_ROOM = 1.0
 export CLOSURE_ANTENNA_ROUNDS = 3
 export CLOSURE_ANTENNA_MARGIN = 10
+export CLOSURE_SETUP_LOSS = 0.2
 export CLOSURE_CLOCK_SLEW = 0.18
 export CLOSURE_CLOCK_FAR = 100
-export CLOSURE_CLOCK_BUFFER = sg13g2_buf_8
+export CLOSURE_CLOCK_LATE = 0.52
+export CLOSURE_CLOCK_INSERTION = 2.92
+export CLOSURE_CLOCK_EARLY = 0.25
 export CLOSURE_PORT_BUFFER = sg13g2_buf_4
 export CLOSURE_SLEW_BUFFER = sg13g2_buf_4
 

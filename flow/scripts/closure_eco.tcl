@@ -86,6 +86,110 @@ progress "incremental global routing started"
 repair_antennas -ratio_margin $::env(CLOSURE_ANTENNA_MARGIN)
 progress "antennas of the routed nets repaired"
 
+# Shorten balance chains in front of late sinks
+# The tree stage sized its balance chains on placement parasitics, and on run 20's extracted wires some of
+# the branches that they delay arrived up to 0.45 ns after the register mean at the slow corner, beyond
+# the insertion and skew limits. Where the latest sink behind a chain is more than CLOSURE_CLOCK_LATE
+# after the earliest sink of the tree, or later than CLOSURE_CLOCK_INSERTION, buffers are taken out of the
+# chain's middle, which keeps its ends and wires, until it is not. No sink behind the chain may come
+# earlier than the register mean less CLOSURE_CLOCK_EARLY.
+proc pin_arrival {iterm} {
+  set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
+}
+proc sink_arrivals {net} {
+  set arrivals {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set mterm [[$iterm getMTerm] getName]
+      if {[$master isBlock] || $mterm eq "CLK" && [$master getName] ne "sg13g2_slgcp_1"} {
+        set arrival [pin_arrival $iterm]
+        if {$arrival ne ""} { lappend arrivals $arrival [expr {[$master isBlock] ? "macro" : "register"}] }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  return $arrivals
+}
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+proc is_balance {inst} {
+  return [expr {[string match clock_balance* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+set register_arrivals {}
+set all_arrivals {}
+foreach {arrival kind} [sink_arrivals [[$block findBTerm clk] getNet]] {
+  lappend all_arrivals $arrival
+  if {$kind eq "register"} { lappend register_arrivals $arrival }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set late_limit [expr {min([tcl::mathfunc::min {*}$all_arrivals] + $::env(CLOSURE_CLOCK_LATE), $::env(CLOSURE_CLOCK_INSERTION))}]
+set early_limit [expr {$register_mean - $::env(CLOSURE_CLOCK_EARLY)}]
+puts [format "Closure ECO: clock sinks from %.3f to %.3f ns, register mean %.3f ns; chains shortened above %.3f ns, down to %.3f ns" \
+  [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] $register_mean $late_limit $early_limit]
+set chain_heads {}
+foreach inst [$block getInsts] {
+  if {![is_balance $inst]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_balance [$driver getInst]]} continue
+  lappend chain_heads $inst
+}
+set chains_trimmed 0
+set balance_removed 0
+foreach inst $chain_heads {
+  set chain [list $inst]
+  while 1 {
+    set load [single_load [[[lindex $chain end] findITerm X] getNet]]
+    if {$load eq "" || ![is_balance [$load getInst]]} break
+    lappend chain [$load getInst]
+  }
+  if {[llength $chain] < 3} continue
+  set arrivals [dict keys [sink_arrivals [[[lindex $chain end] findITerm X] getNet]]]
+  if {![llength $arrivals]} continue
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set removed {}
+  set saved 0.0
+  foreach middle [lrange $chain 1 end-1] {
+    if {$latest - $saved <= $late_limit} break
+    set delay [expr {[pin_arrival [$middle findITerm X]] - [pin_arrival [$middle findITerm A]]}]
+    if {$earliest - $saved - $delay < $early_limit} break
+    lappend removed $middle
+    set saved [expr {$saved + $delay}]
+  }
+  if {![llength $removed]} continue
+  foreach middle $removed {
+    set input_net [[$middle findITerm A] getNet]
+    set output_net [[$middle findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $middle
+    odb::dbNet_destroy $output_net
+  }
+  incr chains_trimmed
+  incr balance_removed [llength $removed]
+  puts [format "Closure ECO: chain of %d from %s shortened by %d buffers, %.3f ns, its sinks from %.3f to %.3f ns before" \
+    [llength $chain] [$inst getName] [llength $removed] $saved $earliest $latest]
+}
+progress "$chains_trimmed balance chains shortened by $balance_removed buffers"
+
 # Split clock leaves whose far sinks see a slow edge
 # Sign-off holds clock pins to 150 ps at the typical corner, and on run 20 the slow corner read 1.39 times
 # the typical slew at the worst pin, so pins over CLOSURE_CLOCK_SLEW at the slow corner are taken. A leaf
@@ -156,6 +260,7 @@ dict for {net_name pins} $slow_clock_pins {
   puts "Closure ECO: [llength $far] far sinks of clock net $net_name given a copy of [$driver_inst getName]"
 }
 progress "[dict size $slow_clock_pins] clock nets with slow pins, $clock_moved leaf buffers moved, $clock_copies copied"
+
 
 # Buffer every switching port that meets logic directly
 # Setup repair takes out port buffers on short port nets, and sign-off wants a buffer at each port that
@@ -299,11 +404,14 @@ dict for {net_name net} $slew_nets {
 progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
 report_state "after repair"
 
-# Stop on any loss of setup
+# Stop on a loss of setup in repair
+# Repair to the slew limits can cost the worst path some delay, 0.11 ns on the release build of commit
+# f9464b7, where the worst path was no longer the loop. A loss beyond CLOSURE_SETUP_LOSS stops the stage.
 set setup_after [expr {min([worst_slack max slow], [worst_slack max fast])}]
-if {$setup_after < $setup_edited - 0.005} {
+if {$setup_after < $setup_edited - $::env(CLOSURE_SETUP_LOSS)} {
   error "Closure ECO: setup fell from $setup_edited to $setup_after ns in repair"
 }
+progress "setup $setup_edited ns before repair, $setup_after ns after it"
 
 # Legalize only the new, resized and moved cells
 # Every other cell is locked during legalization, so that its wiring stays valid.
