@@ -34,6 +34,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 22   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.1 [6]   0.03 [6]   \-        0    \-           Closure ECO with the clock trunk routed anew
 23   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -319.4 [6]   -0.05 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 24   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.2 [6]   -0.01 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
+25   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.9 [6]   -0.00 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.

@@ -2,8 +2,8 @@ Closure ECO with the clock trunk routed anew
 ============================================
 
 The closure ECO of run 20 met hold but left six clock trunk nets open, and the late change stopped in
-antenna repair on the same nets (Run 20, Late change on run 20). Runs 22 to 24 are closure ECOs on run
-20's final layout that mend this and take on the clock slew and port buffer misses. Each was judged by
+antenna repair on the same nets (Run 20, Late change on run 20). Runs 22 to 25 are closure ECOs on run
+20's final layout that mend this and take on the clock slew, port buffer, insertion and skew misses. Each was judged by
 ``signoff run`` with ``--only routing,antenna,slack,clocks,electrical`` on a copy of the design's
 configuration that reads the run's variant.
 
@@ -76,31 +76,55 @@ gained four antenna diodes in the antenna rounds after routing, and no repair lo
 rounds. The hold endpoint's clock is a leaf whose buffer was moved, so its latency on the placement
 estimate differed from the extracted one by more than the hold margin.
 
+Run 25, balance chains shortened
+--------------------------------
+
+``make check-clocks`` on run 20 read 3.03 ns of insertion and 0.76 ns of skew at the slow corner, and the
+closure ECOs so far did not change that. The late sinks sit behind the balance chains that the tree
+stage added to early branches. It sized them on placement parasitics, and on the extracted wires some
+of those branches arrive last, for example the extrinsic output queue behind five ``buf_8`` that add
+0.91 ns. Run 25 takes buffers out of the middle of such chains at the start of the closure ECO, on
+sign-off's parasitics::
+
+   Closure ECO: clock sinks from 2.429 to 3.261 ns, register mean 2.750 ns; chains shortened above
+     2.920 ns, down to 2.500 ns
+   Closure ECO: chain of 11 from clock_balance45493 shortened by 4 buffers, 0.443 ns, its sinks from
+     3.016 to 3.261 ns before
+   Closure ECO: 17 balance chains shortened by 34 buffers
+
+Insertion now meets its limit, and skew misses by 0.05 ns at the slow corner. Sign-off's clock checks
+pass, one hold endpoint is short by 1 ps, and nine slew pins are over by up to 0.05 ns::
+
+   fail hold/func/fast_1p32V_m40C: -0.000999 ns (at least 0), u_scheduler.move_burst[2]$_DFFE_PN0P_/Q to
+     u_interleave.move_addr[7]$_DFFE_PP_/SCD; 1 of 10948 endpoints miss
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst _243251_/A 1.049 ns (at most 1)
+
 Results
 -------
 
-===========================================  ==================  ==================  ==================  ==================
-item (sign-off)                              run 20 (base)       run 22              run 23              run 24
-===========================================  ==================  ==================  ==================  ==================
-routing, opens                               pass                pass                pass                pass
-antenna                                      pass                pass                pass                pass
-setup, slow, func                            -1.99 ns            -1.99 ns            -1.99 ns            -1.99 ns
-hold, worst corner                           -0.11 ns, 74 ends   met (+0.031 ns)     -0.05 ns, 2 ends    -0.008 ns, 1 end
-slew misses, slow                            50                  6                   13                  16
-ports without a buffer                       5                   3                   0                   0
-clock pins over 150 ps, typical              17 (230 ps)         17 (229 ps)         0                   0
-port registers off the mean, slow            0 (0.40 ns)         0                   1 (0.54 ns)         0
-insertion, slow (make check-clocks)          3.03 ns             2.97 ns             3.11 ns             2.99 ns
-skew, slow / typical (make check-clocks)     0.76 / 0.52 ns      0.70 / 0.51 ns      0.84 / 0.63 ns      0.73 / 0.56 ns
-===========================================  ==================  ==================  ==================  ==================
+===========================================  ==================  ==================  ==================  ==================  ==================
+item (sign-off)                              run 20 (base)       run 22              run 23              run 24              run 25
+===========================================  ==================  ==================  ==================  ==================  ==================
+routing, opens                               pass                pass                pass                pass                pass
+antenna                                      pass                pass                pass                pass                pass
+setup, slow, func                            -1.99 ns            -1.99 ns            -1.99 ns            -1.99 ns            -1.99 ns
+hold, worst corner                           -0.11 ns, 74 ends   met (+0.031 ns)     -0.05 ns, 2 ends    -0.008 ns, 1 end    -0.001 ns, 1 end
+slew misses, slow                            50                  6                   13                  16                  9
+ports without a buffer                       5                   3                   0                   0                   0
+clock pins over 150 ps, typical              17 (230 ps)         17 (229 ps)         0                   0                   0
+port registers off the mean, slow            0 (0.40 ns)         0                   1 (0.54 ns)         0                   0
+insertion, slow (make check-clocks)          3.03 ns             2.97 ns             3.11 ns             2.99 ns             2.92 ns
+skew, slow / typical (make check-clocks)     0.76 / 0.52 ns      0.70 / 0.51 ns      0.84 / 0.63 ns      0.73 / 0.56 ns      0.65 / 0.49 ns
+===========================================  ==================  ==================  ==================  ==================  ==================
 
 The clock figures are from ``make check-clocks`` on each run's 6_final.odb and 6_final.spef. Insertion
 and skew miss at the slow corner on run 20 already (the latest sink at 3.03 ns, the earliest SRAM clock
 pin at 2.27 ns). Rerouting the trunk in run 22 took 0.05 ns off both. The leaf edits of run 24 leave
-them within 0.03 ns of run 22, and those of run 23 added 0.14 ns, which is why run 24 replaced them.
+them within 0.03 ns of run 22, and those of run 23 added 0.14 ns, which is why run 24 replaced them. The
+chain trim of run 25 brings insertion within its limit and skew to 0.05 ns over it.
 
-Run 22 ran 22 minutes on eight threads, runs 23 and 24 about 22 on six. Run 23 is the closure stage of
-commit f9464b7, which the release run uses.
+Run 22 ran 22 minutes on eight threads, runs 23 to 25 about 22 on six. Run 23 is the closure stage of
+commit f9464b7, and run 25 that of commit 2a02162, which the release run uses.
 
 Late change on run 20 with the trunk routed anew
 ------------------------------------------------
@@ -144,5 +168,5 @@ read register would give the logic a cycle of its own with the same outputs.
 Not run or not checked
 ----------------------
 
-DRC, LVS, IR drop and the own checks were not run on runs 22 to 24 or on this late-change layout. The
-late change here started from the base layout, not from a closure layout.
+DRC, LVS, IR drop and the own checks other than the clock report were not run on runs 22 to 25 or on
+this late-change layout. The late change here started from the base layout, not from a closure layout.
