@@ -88,11 +88,16 @@ placed design, and `signoff run --early` on it.
 Other targets: `make bench` (the bench alone), `make lockstep` (current RTL
 against the first verified RTL over every bench run), `make cases` (the
 model's test cases), `make synth floorplan place cts route final` (the flow),
-`make check-clocks check-scan check-idle-power` (the project's own
-checks on a database), `make eco-tree eco-bench eco-lockstep eco-function
-eco-mutants` (the second revision, patched into build/eco/tree), `make eco-layout` (the second revision's layout from the first's), `make closure` (the repair ECO on the routed layout, not part of the design's flow until it keeps the clock trunk), `make views` (the hand-off views), and `make signoff` (everything from a clean checkout to GDS, then the full
-sign-off run). Build results go to build/, which you can make a link to a
-cache folder.
+`make closure` (the closure ECO on the routed layout, which gives the first
+revision's final layout), `make check-clocks check-scan check-idle-power
+check-four-state` (the project's own checks on a database), `make eco-tree
+eco-bench eco-lockstep eco-function eco-mutants` (the second revision,
+patched into build/eco/tree), `make eco-layout` (the second revision's
+layout from the first's), `make views views-eco` (the hand-off views of each
+revision), `make signoff-eco` (the second revision's layout, views, sign-off
+run and own checks) and `make signoff` (both revisions from a clean checkout
+to GDS, their views, both sign-off runs and every own check). Build results
+go to build/, which you can make a link to a cache folder.
 
 ## Layout of the repository
 
