@@ -87,16 +87,16 @@ Both clocks must run for the whole of either reset, because each reset is
 carried into the other clock domain through synchronizers. At power-up, hold
 both resets low for at least 200 ns with both clocks running. You may release
 them in either order. The block's ``clk`` tree has an insertion delay of at
-most 3.0 ns, as in the other receive blocks. On the layout of run 20, with
-extracted parasitics (``make check-clocks``), the ``clk`` sinks are reached
-between these times after the ``clk`` pin:
+most 3.0 ns, as in the other receive blocks. On the first revision's layout
+of release 1.0, with extracted parasitics (``make check-clocks``), the ``clk``
+sinks are reached between these times after the ``clk`` pin:
 
 =========  =================  ==============
 corner     sinks              register mean
 =========  =================  ==============
-slow       1.97 to 2.53 ns    2.19 ns
-typical    1.25 to 1.68 ns    1.40 ns
-fast       0.86 to 1.21 ns    0.97 ns
+slow       2.24 to 2.84 ns    2.51 ns
+typical    1.45 to 1.91 ns    1.64 ns
+fast       1.02 to 1.39 ns    1.16 ns
 =========  =================  ==============
 
 The Liberty views of the block carry these latencies.

@@ -35,6 +35,8 @@ run  RTL                     density  stage reached                     WNS (ns)
 23   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -319.4 [6]   -0.05 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 24   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.2 [6]   -0.01 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 25   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.9 [6]   -0.00 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
+26   frozen (121e604) [8]    0.60     GDS, sign-off run (release)       -1.87 [6]  -295.0 [6]   0.04 [6]   \-        0    1.205        Release 1.0 build
+27   late change on 26       0.60     GDS, sign-off run (release)       -4.16 [6]  -353.7 [6]   -0.04 [6]  \-        0    1.210        Release 1.0 build
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.

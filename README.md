@@ -9,66 +9,102 @@ h5), and trades 6-bit soft values with the channel decoder for up to six
 iterations. It is delivered in two revisions: the first, and a second that
 adds the late change (a-priori values weighted by 3/4 from the second
 iteration, under CTRL bit 11) as a script on the first revision's routed
-layout. The block is not signed off: the tables below say what is met and
-what is open, and release 1.0 is not declared.
+layout. Release 1.0 holds both revisions. The block is not signed off: the
+add-compare-select loop misses the core clock at the slow corner, and the
+tables below say what else is met and what is open.
 
 ![Routed block](runs/layout.png)
 
-*Routed layout of run 20 (runs/closure_run.rst): sample memories in the west
-column, forward-metric memories on the north edge, a-priori and extrinsic
-pairs in the east corners, the trellis engine in the middle. The TopMetal1
-and Metal5 supply straps and the clock nets are drawn, signal wiring is
-hidden.*
+*Final layout of the first revision from the release build (runs/release.rst):
+sample memories in the west column, forward-metric memories on the north
+edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
+the middle. The TopMetal1 and Metal5 supply straps and the clock nets are
+drawn, signal wiring is hidden.*
 
 ## Targets and results
 
 The RTL is frozen at commit 121e604, with the outline that the specification
 derives from it (RTL freeze). The block is flat, so the sign-off timing is the
-flat timing of the block.
+flat timing of the block. Layout figures are from the release build
+(runs/release.rst): `make signoff` in a fresh clone, with the base layout
+built at commit f9464b7 and the closure ECO, the second revision, the views
+and both sign-off runs at commit 2a02162.
 
 ### First revision
 
-Figures are from run 20, built from synthesis by the flow of commit 3ae3ba9
-(its sixteen clock trunk buffers were renamed after routing to the names that
-commit gives them), and from its sign-off run, `signoff run
-signoff/aegirine_eq.toml -j 8 --record`, on commit 897b772, whose figures are in
-runs/signoff.csv.
+Sign-off figures are from `signoff run signoff/aegirine_eq.toml -j 8 --record`
+in that build, whose main figures are in runs/signoff.csv. Its verdict was
+SIGNOFF FAIL, on setup alone once three pending rows with nothing left under
+them are set aside.
 
-| target (specification) | limit | measured on run 20 | check |
+| target (specification) | limit | measured, release build | check |
 |---|---|---|---|
-| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.99 ns in func, 304 endpoints (the add-compare-select loop; -2.23 ns on run 18); met in shift | signoff slack |
+| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.87 ns in func, 307 endpoints (the add-compare-select loop); met in shift | signoff slack |
 | core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
-| hold, every corner and mode | >= 0 | -0.08 ns slow, -0.09 ns typical, -0.11 ns fast (3, 12 and 74 endpoints) | signoff slack |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 50 slew misses at the slow corner (worst 1.51 ns); 5 scan ports without a buffer | signoff electrical |
+| hold, every corner and mode | >= 0 | met, 0.039 ns at the fast corner | signoff slack |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | signoff electrical |
+| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | 100 ps at the typical corner; 0.17 ns | signoff clocks |
 | throughput `burst_cycles` | <= 800 | 441 | signoff bench (workload) |
-| core clock insertion delay | <= 3.0 ns | 2.53 ns slow, 1.68 ns typical, 1.21 ns fast (3.82 ns slow on run 18) | make check-clocks, extracted parasitics |
-| core clock skew, all sinks | <= 0.6 ns | 0.56 ns slow, 0.43 ns typical, 0.35 ns fast | make check-clocks |
-| SRAM clock lead, slow corner | 0 to 0.3 ns early | 0.02 to 0.22 ns early | make check-clocks |
-| clock slew | <= 150 ps | 230 ps at the typical corner on 17 pins of the extrinsic output queue | signoff clocks |
+| core clock insertion delay | <= 3.0 ns | 2.84 ns slow, 1.91 ns typical, 1.39 ns fast | make check-clocks, extracted parasitics |
+| core clock skew, all sinks | <= 0.6 ns | 0.601 ns slow, 0.46 ns typical, 0.37 ns fast | make check-clocks |
+| SRAM clock lead, slow corner | at most 0.3 ns early | 0.10 to 0.27 ns early | make check-clocks |
 | outline | 3:2 at 50% | 2472.48 x 1648.08 um, 50.4% at the floorplan | locked goal, floorplan check |
-| global and detailed routing | no overflow, no violation | 0 overflow, 0 violations, no open | flow, signoff routing |
+| routing | no overflow, no violation | 0 overflow, 0 violations, no open | flow, signoff routing |
 | DRC, LVS | no violation | both pass (the kit's deck; density not checked, SRAM macros as black boxes) | signoff drc, lvs |
 | antennas | no violation | none | signoff antenna |
-| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS (3.85% VDD on run 18) | signoff ir |
-| idle power | <= 15% of full load | 5.6% | make check-idle-power, extracted parasitics |
+| static IR drop | 2% a rail | 0.10% VDD, 0.13% VSS | signoff ir |
+| idle power | <= 15% of full load | 5.5% | make check-idle-power, extracted parasitics |
 | scan shift, nine chains | every chain shifts | pass | make check-scan |
 | no unknown control output after reset | none | pass (Icarus, flops without reset started at 0 and at 1) | make check-four-state |
 | bench, coverage, mutants, netlist bench | signoff bars | pass | signoff bench, coverage, mutants, gatesim |
-| equivalence, netlist against the RTL, crossings | signoff bars | pass (38 of 18,429 points of the RTL comparison rest on random cycles) | signoff equiv, rtl, crossings |
-| logic cells (requirements' estimate about 32,000; locked planned size 64,000) | 1.5 x 64,000 | passes (62,757 logic cells on run 18; runs/cell_count.rst gives why it is twice the estimate) | signoff size |
+| equivalence, netlist against the RTL, crossings | signoff bars | pass | signoff equiv, rtl, crossings |
+| logic cells (requirements' estimate about 32,000; locked planned size 64,000) | 1.5 x 64,000 | passes (62,757 logic cells; runs/cell_count.rst gives why it is twice the estimate) | signoff size |
 | lockstep against the first verified RTL | no mismatch | 12 runs, no mismatch | make lockstep on e012426 (runs/lockstep.rst) |
 
 ### Second revision
 
-| target | limit | measured | check |
+Sign-off figures are from `signoff run signoff/aegirine_eq_eco.toml -j 6
+--record`, run from the patched copy in the same build on the layout that
+`make eco-layout` wrote from the first revision's final layout. Its verdict
+was SIGNOFF FAIL, with 27 checks passed and slack and electrical failed.
+
+| target | limit | measured, release build | check |
 |---|---|---|---|
 | RTL: bench, mutants | signoff bars | 12 runs pass; 29/30 and 19/20 caught | make eco-bench, eco-function (runs/late_change.rst) |
 | RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | make eco-lockstep on e012426 (runs/lockstep.rst) |
-| layout ECO: cells moved | <= 400 | 58 on run 20; the trial on run 18 passed equiv, LVS, routing and frozen | make eco-layout (runs/late_change_eco.rst) |
-| layout ECO: sign-off against the same targets | as the first revision | not reached on run 20, where antenna repair left a clock trunk net open (DRT-0206); on run 18 the trial added setup, slew and antenna misses | runs/late_change_eco.rst |
+| existing cells moved | <= 400 | 23 (607 cells added, 272 removed, 57 resized) | signoff goals |
+| macros, clock tree, pins, outline | unchanged | unchanged but for the three new flops on existing leaves | signoff frozen |
+| core clock, slow corner | setup slack >= 0 | -4.16 ns in func, 344 endpoints (the canceller's window path through the weighting) | signoff slack |
+| hold, every corner and mode | >= 0 | -0.039 ns at the fast corner, 3 endpoints | signoff slack |
+| slew and port buffers | Liberty and SDC limits | 81 slew misses at the slow corner (worst 1.84 ns, a cell of the patch); `apb_pwdata[11]` without a buffer | signoff electrical |
+| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | signoff clocks |
+| antennas | no violation | none | signoff antenna |
+| equivalence with the resynthesized patched RTL | proved | pass | signoff equiv |
+| routing, DRC, LVS | no violation | routing and LVS pass, DRC passes (density not checked, SRAM macros as black boxes) | signoff routing, drc, lvs |
+| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | signoff ir |
+| own checks (clock report, scan shift, idle power, four-state) | as the first revision | clock report fails on skew (0.685 ns at the slow corner, insertion 2.96 ns passes); scan shift through nine chains, idle power (5.5%) and four-state pass | make signoff-eco |
 
 Every open item stands in signoff/pending with its figure. The records in
 runs/ give the tool's own lines for each figure.
+
+## Release 1.0
+
+Release 1.0 is the state of commit 2a02162: the frozen RTL of commit 121e604
+for the first revision, eco/late_change.patch for the second, and the flow,
+closure and late-change scripts that built both. Its figures come from the
+release build described above (runs/release.rst), whose base layout was built
+at commit f9464b7, which differs only in the closure stage. Later commits add
+only records and the pending list.
+
+| revision | sign-off verdict | listed misses (signoff/pending) |
+|---|---|---|
+| first | SIGNOFF FAIL, 26 checks passed; setup alone fails once the three stale pending rows are removed | setup -1.87 ns at the slow corner (the add-compare-select loop); clock skew 0.601 ns at the slow corner (make check-clocks) |
+| second | SIGNOFF FAIL, 27 checks passed; slack and electrical fail | setup -4.16 ns at the slow corner (the patch's weighting on the canceller's window path); hold -0.039 ns on 3 endpoints; 81 slew misses and one port without a buffer; clock skew 0.685 ns at the slow corner (make check-clocks) |
+
+The hand-off views of both revisions (GDS, LEF, Liberty at the slow, typical
+and fast corners, the netlist, SPEF at each corner and the SDC of each mode)
+were built in that run by `make views` and `make views-eco`, and are build
+results, not committed.
 
 ## Required tools
 
@@ -115,29 +151,29 @@ go to build/, which you can make a link to a cache folder.
 
 ## Status
 
-Closed on run 20: the clock tree (a trunk from the clock pin to eight
-region taps, the coarse gates cloned per region) meets insertion delay, skew
-and the SRAM lead at every corner; the power grid with Metal5 core straps
-meets the IR-drop limit on both rails; antennas, routing, LVS, the netlist
-against the RTL, equivalence, crossings, the bench on both netlists, scan
-shift, the four-state check and idle power pass. The late change is delivered
-as a patch to a copy of the RTL and testbench (eco/late_change.patch, CTRL
-bit 11) with its model, cases, bench runs and lockstep run, and as a script
-on the routed layout (make eco-layout).
+Closed in the release build of the first revision: hold, slew, capacitance,
+fanout and port buffers, clock slew and port skew at every corner; clock
+insertion delay and the SRAM lead; the power grid with Metal5 core straps and
+its IR drop on both rails; antennas, routing, DRC and LVS; the netlist against
+the RTL, equivalence, crossings, the bench on both netlists, scan shift, the
+four-state check and idle power. The closure ECO (make closure) repairs hold,
+slew, bare ports and clock leaves on sign-off's parasitics, shortens the
+balance chains in front of late clock sinks, and routes the clock trunk anew
+in its own session (runs/closure_trunk.rst). The late change is delivered as
+a patch to a copy of the RTL and testbench (eco/late_change.patch, CTRL bit
+11) with its model, cases, bench runs and lockstep run, and as a script on
+the routed layout (make eco-layout).
 
 Open, each in signoff/pending with its figure and cause: the add-compare-select
-loop misses the core clock by 1.99 ns at the slow corner, and the
+loop misses the core clock by 1.87 ns at the slow corner, and the
 restructurings of the RTL and the repairs tried so far did not close it
-(runs/loop_timing.rst); the canceller's window misses by 1.96 ns through a
-fanout tree of weak buffers; hold misses by up to 0.11 ns on 74 endpoints at
-the fast corner; 50 slew misses and 5 unbuffered scan ports; clock slew of
-230 ps at the typical corner on 17 pins. The closure ECO on the routed layout
-(make closure) meets hold but left six clock trunk nets open, so it is not
-part of the design's flow until that is mended (runs/closure_run.rst). The
-second revision's layout was not signed off. `make signoff` from a clean
-checkout was not run in one piece: run 20 was built stage by stage from the
-same committed scripts. The block is not signed off, and release 1.0 is not
-declared.
+(runs/loop_timing.rst); clock skew over all sinks is 0.601 ns at the slow
+corner, 1 ps over its limit. The second revision misses setup by 4.16 ns,
+because the patch weights each a-priori value after the read register, on the
+canceller's window path; moving the weighting ahead of that register is the
+next change to it. Its hold, slew and one port buffer are open too, and the
+room kept beside the read point was 90% full, not below 60%. The block is not
+signed off.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
