@@ -339,12 +339,13 @@ stores -32 as -31, only -31 to 31 reach it from the stream, and the weighted
 values lie within -23 to 23. The bounds on the branch metric therefore still
 hold.
 
-The engine applies the weight at its single registered a-priori read point,
-the symbol window of the canceller. For each of the three values of the
-entering symbol it forms ``3a`` as ``a + 2a``, adds 3 where ``a`` is negative
-and shifts right by two bits. The latched bit selects the result. The zeroing
-of the first iteration and of known symbols follows, so it also gates the
-weight.
+The engine weights each a-priori word as it arrives from memory, on all nine
+of its values, ahead of both the held word and the lane select. The symbol
+window of the canceller, the single registered a-priori read point, therefore
+takes in weighted values. For each value the engine forms ``3a`` as ``a +
+2a``, adds 3 where ``a`` is negative and shifts right by two bits. The latched
+bit selects the result. The read of -32 as -31 and the zeroing of the first
+iteration and of known symbols follow, so the zeroing also gates the weight.
 
 Memories
 --------
@@ -1007,15 +1008,20 @@ instance                            clock   content
 ``u_regs.apriori_weight``           clk     the ``CTRL`` field, read back by the register file
 ``u_regs.apr_weight``               clk     the bit latched at an accepted start, which drives
                                             the canceller for the whole radio block
-``u_trellis.u_canceller``           clk     the weight of the three entering values, between
-                                            the a-priori word (``word``, ``word_data``) and
+``u_trellis.u_canceller``           clk     the weight of the nine values of each a-priori word
+                                            read (``word_data``), ahead of the held word
+                                            (``word``) and of the lane select into
                                             ``window_values``
 ==================================  ======  ==================================================
 
-The weight adds about 44 cells a value, 132 for the three, and the register
-file 5 cells besides its 3 flops (runs/late_change.rst). The weight lies on
-the path from the a-priori bank select into ``window_values``, which is the
-worst setup path of the first revision's run 18 (-2.23 ns, runs/first_layout.rst).
+The weight lies on the path from the a-priori read registers at the memories
+into ``word`` and ``window_values``, and stays off the path from the group
+select (``enter_group``) into ``window_values``. On the release build's first
+revision the first path had 1.02 ns of setup slack and the second missed by
+1.11 ns (runs/late_change_read.rst). The weight of nine values costs more cells
+than a weight of the three entering values after the lane select, which the
+first patch used and which failed setup by 4.16 ns on that path
+(runs/release.rst).
 
 RTL freeze
 ----------

@@ -91,8 +91,9 @@ progress "antennas of the routed nets repaired"
 # the branches that they delay arrived up to 0.45 ns after the register mean at the slow corner, beyond
 # the insertion and skew limits. Where the latest sink behind a chain is more than CLOSURE_CLOCK_LATE
 # after the earliest sink of the tree, or later than CLOSURE_CLOCK_INSERTION, buffers are taken out of the
-# chain's middle, which keeps its ends and wires, until it is not. No sink behind the chain may come
-# earlier than the register mean less CLOSURE_CLOCK_EARLY.
+# chain, its middle first and its last one after them, until it is not. The first buffer stays, so that the
+# leaf driver keeps its load. No sink behind the chain may come earlier than the register mean less
+# CLOSURE_CLOCK_EARLY. Chains of two count too: on the release build the latest register sat behind one.
 proc pin_arrival {iterm} {
   set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
   return [expr {[string is double -strict $arrival] ? $arrival : ""}]
@@ -157,14 +158,14 @@ foreach inst $chain_heads {
     if {$load eq "" || ![is_balance [$load getInst]]} break
     lappend chain [$load getInst]
   }
-  if {[llength $chain] < 3} continue
+  if {[llength $chain] < 2} continue
   set arrivals [dict keys [sink_arrivals [[[lindex $chain end] findITerm X] getNet]]]
   if {![llength $arrivals]} continue
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set removed {}
   set saved 0.0
-  foreach middle [lrange $chain 1 end-1] {
+  foreach middle [lrange $chain 1 end] {
     if {$latest - $saved <= $late_limit} break
     set delay [expr {[pin_arrival [$middle findITerm X]] - [pin_arrival [$middle findITerm A]]}]
     if {$earliest - $saved - $delay < $early_limit} break

@@ -414,19 +414,45 @@ proc distance {first second} {
 }
 
 # The net behind a port, past a port buffer where there is one
+# An input that the first revision left unread gets a buffer beside its pin, since sign-off wants one at
+# every switching port. Antenna diodes stay on the port's own net.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "ECO: no port $name in the layout"
   }
   set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-      return [[lindex [signal_iterms [[lindex $loads 0] getInst] output] 0] getNet]
+  if {[$bterm getIoType] ne "INPUT"} {
+    return $net
+  }
+  if {$net eq "NULL"} {
+    set net [new_net]
+    $bterm connect $net
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
     }
   }
-  return $net
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [[lindex [signal_iterms [[lindex $loads 0] getInst] output] 0] getNet]
+  }
+  if {[llength $loads]} {
+    return $net
+  }
+  set buffer [new_cell $::env(ECO_PORT_BUFFER)]
+  set inner [new_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  touch $net
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY])}]
+  $buffer setLocation $x $y
+  progress "port $name given [$buffer getName]"
+  return $inner
 }
 
 proc output_net {inst pin} {
@@ -627,8 +653,11 @@ proc is_diode {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
 }
 
-proc sweep {net} {
-  if {[$net isSpecial] || [llength [$net getBTerms]]} return
+# Nets go by name, because a cone that fans out and meets again reaches a net that an earlier branch of the
+# sweep has already destroyed.
+proc sweep {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} return
   set driver "NULL"
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -655,7 +684,7 @@ proc sweep {net} {
     set inst [$driver getInst]
     foreach input [signal_iterms $inst input] {
       if {[$input getNet] ne "NULL"} {
-        lappend inputs [$input getNet]
+        lappend inputs [[$input getNet] getName]
         touch [$input getNet]
       }
     }
@@ -670,8 +699,8 @@ proc sweep {net} {
 }
 
 set removed_cells {}
-foreach net [lsort -unique $released] {
-  sweep $net
+foreach name [lsort -unique [lmap net $released {$net getName}]] {
+  sweep $name
 }
 progress "[llength $removed_cells] cells swept from the old cones"
 
@@ -844,7 +873,11 @@ foreach register $added_registers {
 # Repair slew, capacitance, fanout and timing on the nets that the patch touched
 # Every other net is held with dont_touch, so that the repair buffers the patch and the nets that it
 # loads, and cells keep their footprints. A repair command that stops is reported and the stage goes on,
-# since sign-off judges the result.
+# since sign-off judges the result. Setup repair works through every failing endpoint, because the worst
+# ones are the first revision's, where the held nets leave it nothing to do. For setup repair the cells of
+# the first revision are held as well, except those that drive a net that is not held, or it resizes the
+# first revision's paths all over the die (605 cells resized and 602 moved in a trial). Design repair
+# runs before that, since it stops where a load is held (RSZ-3006).
 estimate_parasitics -placement
 set held {}
 foreach net [$block getNets] {
@@ -857,15 +890,34 @@ set cells_before [llength [$block getInsts]]
 foreach inst $locked {
   set master_before($inst) [$inst getMaster]
 }
-foreach command [list "repair_design -match_cell_footprint" \
-                   "repair_timing -setup -repair_tns 0 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -max_passes $::env(SETUP_REPAIR_PASSES)" \
-                   "repair_timing -hold -match_cell_footprint -hold_margin $::env(HOLD_SLACK_MARGIN)"] {
+proc repair {command} {
   if {[catch {{*}$command} message]} {
     progress "[lindex $command 0] stopped: $message"
   }
 }
-foreach object $held {
-  $object setDoNotTouch 0
+repair "repair_design -match_cell_footprint"
+
+set held_cells {}
+foreach inst $locked {
+  if {[$inst isDoNotTouch]} continue
+  set drives_free 0
+  foreach output [signal_iterms $inst output] {
+    if {[$output getNet] ne "NULL" && ![[$output getNet] isDoNotTouch]} { set drives_free 1 }
+  }
+  if {!$drives_free} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+repair "repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal\
+  -match_cell_footprint -max_passes $::env(SETUP_REPAIR_PASSES)"
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+
+repair "repair_timing -hold -match_cell_footprint -hold_margin $::env(HOLD_SLACK_MARGIN)"
+foreach net $held {
+  $net setDoNotTouch 0
 }
 progress "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells on the patch"
 
