@@ -126,6 +126,39 @@ chain trim of run 25 brings insertion within its limit and skew to 0.05 ns over 
 Run 22 ran 22 minutes on eight threads, runs 23 to 25 about 22 on six. Run 23 is the closure stage of
 commit f9464b7, and run 25 that of commit 2a02162, which the release run uses.
 
+Balance chains of two (run 28)
+------------------------------
+
+The release build's first revision missed the skew limit by 1 ps (0.601 ns at the slow corner). Its
+latest register, ``u_trellis.u_soft_output.g_group[1].held[0]`` at 2.840 ns, sits behind two clock
+gates and a balance chain of two buffers (``clock_balance45090``, ``clock_balance45372``) in front of the
+unit gate ``u_gate_x3y1``. The chain trim took buffers only from the middle of chains of three or more,
+so this chain was never shortened. The trim now takes the chain's middle first and then its last buffer,
+and keeps the first, so that the leaf driver keeps its load. It counts chains of two.
+
+Run 28 is the closure stage of commit 395a9a1 on the release build's base layout and sign-off
+parasitics. It shortened the same 12 chains as the release build, and one more::
+
+   Closure ECO: chain of 2 from clock_balance45090 shortened by 1 buffers, 0.110 ns, its sinks from
+     2.795 to 3.104 ns before
+   Closure ECO: 13 balance chains shortened by 30 buffers (71 s)
+   Closure ECO: after repair slow: setup -1.866 ns, hold 0.085 ns
+   Closure ECO: after repair fast: setup 1.282 ns, hold 0.051 ns
+
+=========================================  ==========================  ==========================
+figure (make check-clocks)                 release build               run 28
+=========================================  ==========================  ==========================
+insertion, slow                            2.840 ns                    2.745 ns
+skew, slow / typical / fast                0.601 / 0.46 / 0.37 ns      0.506 / 0.402 / 0.328 ns
+earliest leaf, slow                        2.239 ns (``u_smp_mem2``)   2.239 ns (``u_smp_mem2``)
+register mean, slow                        2.511 ns                    2.509 ns
+=========================================  ==========================  ==========================
+
+The clock report passed at every corner in both modes. The latest register is still ``held[0]``, now
+0.095 ns earlier. Run 28 was not signed off: its setup and hold figures are the closure stage's own, on
+the base layout's sign-off parasitics with estimates for the wires that it changed. The release build
+of commit 395a9a1 signs it off (runs/release.rst).
+
 Late change on run 20 with the trunk routed anew
 ------------------------------------------------
 
