@@ -136,8 +136,6 @@ export CLOSURE_SLEW_BUFFER = sg13g2_buf_4
 # Late change on the routed layout
 # An input port that the change reads for the first time gets the same buffer as the closure's ports.
 export ECO_PORT_BUFFER = sg13g2_buf_4
-# New cells are spread along their nets in ten rounds before they are legalized.
-export ECO_SPREAD_ROUNDS = 10
 
 # Fill cells only, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

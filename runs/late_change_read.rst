@@ -82,3 +82,65 @@ worst path of the patch, placement     not read                      -0.19 ns (`
 Synthesis folds the bank select of the a-priori memories into the weight, so the patch's worst path
 starts at the bank select register ``apr_select[1]`` and runs through about 18 cells. The room around the
 read point is fuller than before, and that row of signoff/pending stays.
+
+Routing trial and the spread of new cells
+-----------------------------------------
+
+The same trial, routed, reached detailed routing with the worst bins full. The router's rounds went
+from 12,411 violations to 1,201 after four rounds and 176 after twelve, about five minutes a round, and
+the trial was stopped there. The copied cells had all started on the registers that they feed, and the
+legalizer had packed them into the nearest free sites around the read point.
+
+The late change now spreads the new cells before it legalizes them: in each of ten rounds every new
+cell moves to the middle of the pins that it connects, other new cells counted at their places of the
+round before. Port buffers stay beside their pins. On the same start:
+
+==========================================  ======================  ======================
+figure                                      copied cells in place   spread (commit 7e98765)
+==========================================  ======================  ======================
+bins of 40 um that hold new cells           not read                71 (10 over 90%)
+worst bin around new cells                  98.5%                   102.5%
+repair buffers, first-revision cells moved  340, 142                208, 31
+patch path at placement                     -0.19 ns                -0.67 ns
+global routing                              670 s                   341 s
+detailed routing, violations by round       12411, 2921, 2731,      9912, 2207, 2076, 72,
+                                            1201, 834, 632, ...     13, 7, 7, 7, 7, 7, 7
+==========================================  ======================  ======================
+
+The worst bins now lie where the first revision was already dense, and fewer new cells sit in each.
+Spreading lengthened the patch path at placement, since cells of the bank select moved toward the
+memories. Seven violations were left after ten rounds when this trial was stopped to free the cores for
+the release build.
+
+Spread cells in the release build (run 30)
+------------------------------------------
+
+Commit 7e98765 laid out the second revision of the release build with the spread cells
+(runs/release.rst). Detailed routing stopped after its 30 rounds with 18 violations, 16 of them shorts
+between three signal nets and the supply pins of ``u_apr_mem1`` and ``u_apr_mem0`` on Metal4 and Metal5::
+
+   srcs: net:net48509 net:VSS
+   bbox = (1755.7400, 1256.4950) - (1755.9400, 1259.7250) on Layer Metal4
+
+Spreading had put cells on the far side of ``u_apr_mem1`` from the registers that they serve, so their
+nets ran across the macro. The antenna round cleared all but one net, and sign-off's routing check
+failed on it::
+
+   fail shorts: 1 shorts: VDD to net48380 on Via4 at 1772.178 1447.740 um
+
+Timing was far worse than the placement figures said, because the placement estimate does not see the
+detours round the macros::
+
+   fail setup/func/slow_1p08V_125C: -9.9553 ns (at least 0), u_apr_mem1.rdata[31]$_DFF_P_/Q to
+     u_trellis.u_canceller.window_values[5][12]$_DFF_P_/D; 419 of 10961 endpoints miss
+   fail slew/func/slow_1p08V_125C: 1063 pins over; worst eco_cell_694/A2 5.633 ns (at most 1)
+   fail capacitance/func/slow_1p08V_125C: 81 pins over; worst u_trellis.u_canceller.word[15]$_DFF_P_/Q
+     816 fF (at most 300)
+
+A bounded spread was tried next on the release build's first revision: each cell within 100 um of its
+start, and no move that ends within 20 um of a macro. Its detailed routing started at 13,059 violations
+and stood at 225 after seven rounds, about as slow as the copied cells in place, and it was stopped.
+
+Spreading was taken out again, so the late change places the copied cells on the registers that they
+feed, as in commit 395a9a1. That layout was routed in full only in a trial after the release build, and
+its result stands under Anchor placement routed to the end below when it has one.

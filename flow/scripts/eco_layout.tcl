@@ -451,7 +451,6 @@ proc port_net {name} {
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY])}]
   $buffer setLocation $x $y
-  lappend ::port_buffers $buffer
   progress "port $name given [$buffer getName]"
   return $inner
 }
@@ -704,52 +703,6 @@ foreach name [lsort -unique [lmap net $released {$net getName}]] {
   sweep $name
 }
 progress "[llength $removed_cells] cells swept from the old cones"
-
-# Spread the new cells along their nets
-# Copied cells start on the register that they feed, and legalized from there they filled the bins
-# around the read point to 98.5%, where detailed routing still had 176 violations after 12 rounds. Each
-# new cell is moved to the middle of the pins that it connects, the other new cells at their places of
-# the round before, for ECO_SPREAD_ROUNDS rounds. Port buffers stay beside their pins.
-if {![info exists port_buffers]} {
-  set port_buffers {}
-}
-set spread_cells {}
-foreach inst $added_cells {
-  if {[lsearch -exact $port_buffers $inst] < 0} { lappend spread_cells $inst }
-}
-for {set round 0} {$round < $::env(ECO_SPREAD_ROUNDS)} {incr round} {
-  set places {}
-  foreach inst $spread_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        lassign [location [$other getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-    }
-    if {$count} {
-      lappend places $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    }
-  }
-  foreach {inst x y} $places {
-    set box [$inst getBBox]
-    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-  }
-}
-progress "[llength $spread_cells] new cells spread along their nets in $::env(ECO_SPREAD_ROUNDS) rounds"
 
 # Place the new cells beside the cells that they serve, with every other cell locked
 foreach inst [concat $added_cells $added_registers] {
