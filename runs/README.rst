@@ -35,8 +35,12 @@ run  RTL                     density  stage reached                     WNS (ns)
 23   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -319.4 [6]   -0.05 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 24   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.2 [6]   -0.01 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
 25   frozen (121e604) [8]    0.60     closure ECO on run 20 [11]        -1.99 [6]  -317.9 [6]   -0.00 [6]  \-        0    \-           Closure ECO with the clock trunk routed anew
-26   frozen (121e604) [8]    0.60     GDS, sign-off run (release)       -1.87 [6]  -295.0 [6]   0.04 [6]   \-        0    1.205        Release 1.0 build
-27   late change on 26       0.60     GDS, sign-off run (release)       -4.16 [6]  -353.7 [6]   -0.04 [6]  \-        0    1.210        Release 1.0 build
+26   frozen (121e604) [8]    0.60     GDS, sign-off run (release)       -1.87 [6]  -295.0 [6]   0.04 [6]   \-        0    1.205        Release builds
+27   late change on 26       0.60     GDS, sign-off run (release)       -4.16 [6]  -353.7 [6]   -0.04 [6]  \-        0    1.210        Release builds
+28   frozen (121e604) [8]    0.60     closure ECO on 26's base [12]     \-         \-           \-         \-        0    \-           Closure ECO with the clock trunk routed anew
+29   late change on 26       0.60     patch and repair, stopped [13]    -1.68 [3]  -255.5 [3]   \-         \-        \-   \-           Late change: weight at the word read
+30   frozen (121e604) [8]    0.60     GDS, sign-off run (395a9a1)       -1.89 [6]  -299.5 [6]   0.03 [6]   \-        0    1.205        Release builds
+31   late change on 30       0.60     GDS, sign-off run (7e98765)       -9.96 [6]  -786.4 [6]   -0.03 [6]  \-        18   1.213        Release builds
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -61,6 +65,12 @@ column counts the detailed router's violations.
 [10] the stock clock tree on run 20's placement, routed with no violation and not finished.
 
 [11] judged by sign-off's routing, antenna, slack, clocks and electrical checks alone.
+
+[12] not signed off; the record gives the closure stage's own setup and hold after repair (-1.87 ns,
++0.05 ns) and the clock report of ``make check-clocks``.
+
+[13] run 29 is three trials of the patch of commit 395a9a1 on run 26, up to placement and repair, with
+the last one's figures; its routed trials are in the same record.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

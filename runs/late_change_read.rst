@@ -141,6 +141,20 @@ A bounded spread was tried next on the release build's first revision: each cell
 start, and no move that ends within 20 um of a macro. Its detailed routing started at 13,059 violations
 and stood at 225 after seven rounds, about as slow as the copied cells in place, and it was stopped.
 
-Spreading was taken out again, so the late change places the copied cells on the registers that they
-feed, as in commit 395a9a1. That layout was routed in full only in a trial after the release build, and
-its result stands under Anchor placement routed to the end below when it has one.
+Spreading was taken out again in commit f6e757b, so the late change places the copied cells on the
+registers that they feed, as in commit 395a9a1. That layout was routed again on the release 1.0 build's
+first revision after the build (below).
+
+Cells in place, routed again
+----------------------------
+
+TRIAL_ANCHOR
+
+Not run or not checked
+----------------------
+
+No layout of the current patch has been signed off. The trials ran on the release 1.0 build's first
+revision, not on that of commit 395a9a1, and the placement figures rest on placement parasitics, which
+the spread build showed to be far too kind here. The room around the read point is the cause to work on:
+the plan keeps it below 60%, the base layout leaves it at about 90%, and the current patch adds about
+twice the cells of the first.

@@ -60,6 +60,10 @@ and again every output matched at every clock edge in all twelve runs (428,890 e
    lockstep: test=saturated             pass  compared 127395 clock edges, 0 mismatches
    lockstep: every run matched
 
+The patch of commit 395a9a1, which weights each a-priori word as it is read, was compared the same way
+before that commit, and every output again matched at every clock edge in all twelve runs (the same
+428,890 edges, 107,644 of them in ``workload``).
+
 The second revision was compared with the first verified RTL, which the first revision matches over the
 same bench. The two revisions were not run side by side in one harness, and runs that the two benches
 do not share were not compared.

@@ -1,13 +1,103 @@
-Release 1.0 build
-=================
+Release builds
+==============
 
-Release 1.0 was built by ``make signoff`` in a fresh clone of the repository, with its build folder empty
-at the start. The run rebuilt the first revision from synthesis to GDS, ran the closure ECO on it, built
-the hand-off views, and laid out the second revision on that layout, then ran both sign-off
-configurations and every own check of both revisions.
+Each build below is ``make signoff`` in a fresh clone of the repository, with its build folder empty at
+the start. The run rebuilds the first revision from synthesis to GDS, runs the closure ECO on it, builds
+the hand-off views, and lays out the second revision on that layout, then runs both sign-off
+configurations and every own check of both revisions. Release 1.0 is the first of them.
+
+Build of commit 395a9a1
+-----------------------
+
+The build of commit 395a9a1 was made the same way, with the closure ECO's trim of two-buffer balance
+chains and the patch that weights each a-priori word as it is read (runs/late_change_read.rst).
 
 How the run went
-----------------
+~~~~~~~~~~~~~~~~
+
+``make signoff`` started at 05:35 in a fresh clone at commit 395a9a1. Synthesis to the routed base
+layout took 66 minutes on eight threads, and the closure ECO 18 minutes. The first revision's views,
+sign-off run and own checks then ran at that commit, and the whole first revision comes from that one
+invocation.
+
+The second revision did not. A routing trial of the late change was still at 176 violations after
+twelve rounds of detailed routing, so the late change's background job was stopped, the clone was moved
+to commit 7e98765, which adds only the spreading of new cells to the late-change script and its
+setting, and ``make signoff-eco`` was run by hand in the same build at 07:11. ``make signoff`` itself
+ended with a failure status after the first revision's checks, its late-change job killed.
+
+First revision
+~~~~~~~~~~~~~~
+
+The closure ECO shortened 13 balance chains by 30 buffers (one more than the release 1.0 build, the
+chain of two in front of ``u_gate_x3y1``), buffered 4 ports and added 77 cells, with 291 nets rerouted.
+``signoff run signoff/aegirine_eq.toml -j 8 --record`` gave SIGNOFF FAIL, with 27 checks passed::
+
+   FAIL  electrical   17 of 19 items passed, 144 s
+        fail slew/func/slow_1p08V_125C: 3 pins over; worst place42767/A 1.011 ns (at most 1),
+          place42765/A 1.01 ns (at most 1)
+   OPEN  slack        38 of 39 items passed, 149 s
+        fail setup/func/slow_1p08V_125C: -1.8867 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q
+          to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 310 of 10955
+          endpoints miss, by 299.5 ns in all
+
+The three slew pins are the loads of one net, ``move_write_data[11]``, which ``u_interleave.write_value[5]``
+drives over 330 um with 287 fF of wire, 11 ps over the limit. Hold (+0.030 ns at the fast corner), DRC
+(36 minutes), LVS, routing, antennas, IR drop (0.10% VDD, 0.13% VSS), the netlist against the RTL and
+equivalence passed. The own checks passed: the clock report with insertion 2.745 ns and skew 0.506 ns at
+the slow corner, scan shift through the nine chains, idle standard-cell power at 5.5% of full load, and
+the four-state simulation.
+
+======================================  ========================  ========================
+figure                                  release 1.0 build         build of 395a9a1
+======================================  ========================  ========================
+setup, slow, func                       -1.87 ns, 307 endpoints   -1.89 ns, 310 endpoints
+hold, worst corner                      +0.039 ns                 +0.030 ns
+slew misses, slow                       0                         3 (1.011 ns)
+clock insertion, slow [1]               2.84 ns                   2.745 ns
+clock skew, slow / typical / fast [1]   0.601 / 0.46 / 0.37 ns    0.506 / 0.40 / 0.33 ns
+IR drop, VDD / VSS                      0.10% / 0.13%             0.10% / 0.13%
+power at the workload                   104.8 mW                  104.8 mW
+======================================  ========================  ========================
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The late change of commit 7e98765 copied 951 cells, swept 444, spread the new cells along their nets and
+added 229 repair cells, with 31 cells of the first revision resized. The worst 40 um bin around the new
+cells was at 102.6%. Detailed routing ended its 30 rounds with 18 violations, 16 of them shorts to the
+supply pins of the a-priori memories, and the antenna round (35 diodes, 9 cells of the first revision
+moved) left one. ``signoff run signoff/aegirine_eq_eco.toml -j 6 --record``, from the patched copy,
+passed equivalence with the resynthesized patched RTL, frozen, antennas, clocks, IR drop, the netlist
+against the RTL, the bench on both netlists and mutants, and failed::
+
+   fail shorts: 1 shorts: VDD to net48380 on Via4 at 1772.178 1447.740 um
+   fail setup/func/slow_1p08V_125C: -9.9553 ns (at least 0), u_apr_mem1.rdata[31]$_DFF_P_/Q to
+     u_trellis.u_canceller.window_values[5][12]$_DFF_P_/D; 419 of 10961 endpoints miss, by 786.4 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.029364 ns (at least 0), 5 of 10954 endpoints miss
+   fail slew/func/slow_1p08V_125C: 1063 pins over; worst eco_cell_694/A2 5.633 ns (at most 1)
+   fail capacitance/func/slow_1p08V_125C: 81 pins over; worst u_trellis.u_canceller.word[15]$_DFF_P_/Q
+     816 fF (at most 300)
+
+LVS failed on the same short. Spreading put cells on the far side of ``u_apr_mem1`` from the registers
+that they serve, and their wires ran across and around the macro, which the placement estimate of the
+late change's repair did not see. This second revision is worse than that of the release 1.0 build on
+every timing and electrical figure. Spreading was taken out again in commit f6e757b, and the late
+change of the current tree was not routed to the end in this session.
+
+DRC passed in 38 minutes (density not checked, SRAM macros as black boxes). The goal on moved cells held
+with 9 (1183 cells added, 432 removed, 31 resized). The verdict was SIGNOFF FAIL, with 25 checks passed,
+routing and LVS failed, slack and electrical open. The lock check had nothing to compare inside the
+patched copy. The own checks on this second revision gave: the clock report failed on skew at the slow
+corner (0.647 ns, insertion 2.928 ns), scan shift passed through the nine chains of 611, 611, 610, 613,
+611, 610, 611, 610 and 53 flops, idle standard-cell power is 5.4% of full load, and the four-state simulation passed. The
+hand-off views of both revisions were built (``make views``, ``make views-eco``).
+
+Release 1.0 build
+-----------------
+
+How the run went
+~~~~~~~~~~~~~~~~
 
 The clone was taken at commit f9464b7. Synthesis, placement, the clock tree and routing took 89 minutes
 on eight threads. The closure ECO then stopped on its own guard against a loss of setup::
@@ -24,7 +114,7 @@ second revision and both sign-off runs were built anew. The figures below are fr
 invocation, on the base layout of the first.
 
 First revision
---------------
+~~~~~~~~~~~~~~
 
 The closure ECO shortened 12 balance chains by 29 buffers, copied or moved 7 clock leaves, buffered 4
 ports and added 83 cells in all, with 296 nets rerouted. ``signoff run signoff/aegirine_eq.toml -j 8
@@ -64,7 +154,7 @@ the SRAM lead pass at every corner. Scan shift through all nine chains passed, i
 is 5.5% of full load, and the four-state simulation passed with both start values.
 
 Second revision
----------------
+~~~~~~~~~~~~~~~
 
 ``make eco-layout`` patched the closure layout in the same build: 604 new cells, the worst 40 um bin
 around them at 90.2% cell area (the plan keeps that room below 60%), 173 repair cells, 57 cells of the
@@ -95,7 +185,7 @@ the nine chains of 611, 611, 610, 613, 611, 610, 611, 610 and 53 flops, idle sta
 and the four-state simulation passed. ``make signoff`` ended with exit status 1.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The base layout of the release was built from commit f9464b7 and its closure and everything after it
 from 2a02162, whose difference lies only in the closure stage. No single invocation covered the whole

@@ -15,7 +15,8 @@ tables below say what else is met and what is open.
 
 ![Routed block](runs/layout.png)
 
-*Final layout of the first revision from the release build (runs/release.rst):
+*Final layout of the first revision from the build of commit 395a9a1 (runs/release.rst),
+drawn by `make pictures`:
 sample memories in the west column, forward-metric memories on the north
 edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
 the middle. The TopMetal1 and Metal5 supply straps and the clock nets are
@@ -25,29 +26,29 @@ drawn, signal wiring is hidden.*
 
 The RTL is frozen at commit 121e604, with the outline that the specification
 derives from it (RTL freeze). The block is flat, so the sign-off timing is the
-flat timing of the block. Layout figures are from the release build
-(runs/release.rst): `make signoff` in a fresh clone, with the base layout
-built at commit f9464b7 and the closure ECO, the second revision, the views
-and both sign-off runs at commit 2a02162.
+flat timing of the block. The first revision's figures are from the build of
+commit 395a9a1 (runs/release.rst): `make signoff` in a fresh clone, with its
+build folder empty at the start, which rebuilt the first revision from
+synthesis to GDS, ran the closure ECO, built the views and ran sign-off and
+every own check at that one commit.
 
 ### First revision
 
 Sign-off figures are from `signoff run signoff/aegirine_eq.toml -j 8 --record`
 in that build, whose main figures are in runs/signoff.csv. Its verdict was
-SIGNOFF FAIL, on setup alone once three pending rows with nothing left under
-them are set aside.
+SIGNOFF FAIL, with 27 checks passed, setup open and electrical failed.
 
-| target (specification) | limit | measured, release build | check |
+| target (specification) | limit | measured, build of 395a9a1 | check |
 |---|---|---|---|
-| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.87 ns in func, 307 endpoints (the add-compare-select loop); met in shift | signoff slack |
+| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.89 ns in func, 310 endpoints (the add-compare-select loop); met in shift | signoff slack |
 | core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
-| hold, every corner and mode | >= 0 | met, 0.039 ns at the fast corner | signoff slack |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | signoff electrical |
-| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | 100 ps at the typical corner; 0.17 ns | signoff clocks |
+| hold, every corner and mode | >= 0 | met, 0.030 ns at the fast corner | signoff slack |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 3 pins of one net at 1.01 ns against 1 ns at the slow corner (`move_write_data[11]`); the rest met | signoff electrical |
+| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | signoff clocks |
 | throughput `burst_cycles` | <= 800 | 441 | signoff bench (workload) |
-| core clock insertion delay | <= 3.0 ns | 2.84 ns slow, 1.91 ns typical, 1.39 ns fast | make check-clocks, extracted parasitics |
-| core clock skew, all sinks | <= 0.6 ns | 0.601 ns slow, 0.46 ns typical, 0.37 ns fast | make check-clocks |
-| SRAM clock lead, slow corner | at most 0.3 ns early | 0.10 to 0.27 ns early | make check-clocks |
+| core clock insertion delay | <= 3.0 ns | 2.745 ns slow, 1.855 ns typical, 1.352 ns fast | make check-clocks, extracted parasitics |
+| core clock skew, all sinks | <= 0.6 ns | 0.506 ns slow, 0.402 ns typical, 0.328 ns fast | make check-clocks |
+| SRAM clock lead, slow corner | at most 0.3 ns early | 0.09 to 0.27 ns early | make check-clocks |
 | outline | 3:2 at 50% | 2472.48 x 1648.08 um, 50.4% at the floorplan | locked goal, floorplan check |
 | routing | no overflow, no violation | 0 overflow, 0 violations, no open | flow, signoff routing |
 | DRC, LVS | no violation | both pass (the kit's deck; density not checked, SRAM macros as black boxes) | signoff drc, lvs |
@@ -63,26 +64,31 @@ them are set aside.
 
 ### Second revision
 
-Sign-off figures are from `signoff run signoff/aegirine_eq_eco.toml -j 6
---record`, run from the patched copy in the same build on the layout that
-`make eco-layout` wrote from the first revision's final layout. Its verdict
-was SIGNOFF FAIL, with 27 checks passed and slack and electrical failed.
+The second revision is laid out by `make eco-layout` on the first revision's
+final layout and signed off with `signoff run signoff/aegirine_eq_eco.toml
+--record` from the patched copy. The table gives two builds: the release 1.0
+build (commit 2a02162, the first patch, which weights the three entering
+values after the lane select) and the build of commit 7e98765 (the current
+patch, which weights each a-priori word as it is read, with the new cells
+spread along their nets). Both verdicts were SIGNOFF FAIL. The current tree
+places the new cells on the registers that they feed again (commit f6e757b),
+and that layout was not routed to the end (runs/late_change_read.rst).
 
-| target | limit | measured, release build | check |
-|---|---|---|---|
-| RTL: bench, mutants | signoff bars | 12 runs pass; 29/30 and 19/20 caught | make eco-bench, eco-function (runs/late_change.rst) |
-| RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | make eco-lockstep on e012426 (runs/lockstep.rst) |
-| existing cells moved | <= 400 | 23 (607 cells added, 272 removed, 57 resized) | signoff goals |
-| macros, clock tree, pins, outline | unchanged | unchanged but for the three new flops on existing leaves | signoff frozen |
-| core clock, slow corner | setup slack >= 0 | -4.16 ns in func, 344 endpoints (the canceller's window path through the weighting) | signoff slack |
-| hold, every corner and mode | >= 0 | -0.039 ns at the fast corner, 3 endpoints | signoff slack |
-| slew and port buffers | Liberty and SDC limits | 81 slew misses at the slow corner (worst 1.84 ns, a cell of the patch); `apb_pwdata[11]` without a buffer | signoff electrical |
-| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | signoff clocks |
-| antennas | no violation | none | signoff antenna |
-| equivalence with the resynthesized patched RTL | proved | pass | signoff equiv |
-| routing, DRC, LVS | no violation | routing and LVS pass, DRC passes (density not checked, SRAM macros as black boxes) | signoff routing, drc, lvs |
-| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | signoff ir |
-| own checks (clock report, scan shift, idle power, four-state) | as the first revision | clock report fails on skew (0.685 ns at the slow corner, insertion 2.96 ns passes); scan shift through nine chains, idle power (5.5%) and four-state pass | make signoff-eco |
+| target | limit | release 1.0 build | build of 7e98765 | check |
+|---|---|---|---|---|
+| RTL: bench, mutants of the changed code | signoff bars | pass | pass (12 runs; 16 of 16 items) | make eco-bench, eco-mutants (runs/late_change_read.rst) |
+| RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | 12 runs, no mismatch | make eco-lockstep on e012426 |
+| existing cells moved | <= 400 | 23 | 9 (1183 added, 432 removed, 31 resized) | signoff goals |
+| macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | signoff frozen |
+| core clock, slow corner | setup slack >= 0 | -4.16 ns, 344 endpoints | -9.96 ns, 419 endpoints (spread cells across `u_apr_mem1`) | signoff slack |
+| hold, every corner and mode | >= 0 | -0.039 ns, 3 endpoints | -0.029 ns, 5 endpoints | signoff slack |
+| slew, capacitance and port buffers | Liberty and SDC limits | 81 slew misses; `apb_pwdata[11]` without a buffer | 1063 slew and 81 capacitance misses; every port buffered | signoff electrical |
+| routing, LVS | no violation | pass | one short to VDD over `u_apr_mem0` fails both | signoff routing, lvs |
+| DRC, antennas | no violation | pass | pass | signoff drc, antenna |
+| equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
+| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | pass | signoff ir |
+| clock skew, insertion (own check) | 0.6 ns, 3.0 ns | 0.685 ns fails, 2.96 ns | 0.647 ns fails, 2.928 ns | make check-clocks |
+| scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.5%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
 
 Every open item stands in signoff/pending with its figure. The records in
 runs/ give the tool's own lines for each figure.
@@ -90,21 +96,26 @@ runs/ give the tool's own lines for each figure.
 ## Release 1.0
 
 Release 1.0 is the state of commit 2a02162: the frozen RTL of commit 121e604
-for the first revision, eco/late_change.patch for the second, and the flow,
-closure and late-change scripts that built both. Its figures come from the
-release build described above (runs/release.rst), whose base layout was built
-at commit f9464b7, which differs only in the closure stage. Later commits add
-only records and the pending list.
+for the first revision, the first patch in eco/late_change.patch for the
+second, and the flow, closure and late-change scripts that built both. Its
+figures come from the release 1.0 build (runs/release.rst), whose base layout
+was built at commit f9464b7, which differs only in the closure stage.
 
-| revision | sign-off verdict | listed misses (signoff/pending) |
+| revision | sign-off verdict | listed misses |
 |---|---|---|
 | first | SIGNOFF FAIL, 26 checks passed; setup alone fails once the three stale pending rows are removed | setup -1.87 ns at the slow corner (the add-compare-select loop); clock skew 0.601 ns at the slow corner (make check-clocks) |
-| second | SIGNOFF FAIL, 27 checks passed; slack and electrical fail | setup -4.16 ns at the slow corner (the patch's weighting on the canceller's window path); hold -0.039 ns on 3 endpoints; 81 slew misses and one port without a buffer; clock skew 0.685 ns at the slow corner (make check-clocks) |
+| second | SIGNOFF FAIL, 27 checks passed; slack and electrical fail | setup -4.16 ns at the slow corner (the first patch's weighting on the canceller's window path); hold -0.039 ns on 3 endpoints; 81 slew misses and one port without a buffer; clock skew 0.685 ns at the slow corner (make check-clocks) |
 
 The hand-off views of both revisions (GDS, LEF, Liberty at the slow, typical
 and fast corners, the netlist, SPEF at each corner and the SDC of each mode)
 were built in that run by `make views` and `make views-eco`, and are build
 results, not committed.
+
+The later build of commit 395a9a1 is not a release. Its first revision came
+from one `make signoff` at that commit and meets the clock skew limit, with
+a new slew miss of 11 ps on one net. Its second revision was laid out at
+commit 7e98765 after the late-change job was stopped, and is worse than that
+of release 1.0.
 
 ## Required tools
 
@@ -151,29 +162,32 @@ go to build/, which you can make a link to a cache folder.
 
 ## Status
 
-Closed in the release build of the first revision: hold, slew, capacitance,
-fanout and port buffers, clock slew and port skew at every corner; clock
-insertion delay and the SRAM lead; the power grid with Metal5 core straps and
-its IR drop on both rails; antennas, routing, DRC and LVS; the netlist against
-the RTL, equivalence, crossings, the bench on both netlists, scan shift, the
+Closed in the build of commit 395a9a1 for the first revision: hold, clock
+slew and port skew at every corner; clock insertion delay, skew over all
+sinks and the SRAM lead; the power grid with Metal5 core straps and its IR
+drop on both rails; antennas, routing, DRC and LVS; the netlist against the
+RTL, equivalence, crossings, the bench on both netlists, scan shift, the
 four-state check and idle power. The closure ECO (make closure) repairs hold,
 slew, bare ports and clock leaves on sign-off's parasitics, shortens the
-balance chains in front of late clock sinks, and routes the clock trunk anew
-in its own session (runs/closure_trunk.rst). The late change is delivered as
-a patch to a copy of the RTL and testbench (eco/late_change.patch, CTRL bit
-11) with its model, cases, bench runs and lockstep run, and as a script on
-the routed layout (make eco-layout).
+balance chains in front of late clock sinks, chains of two included, and
+routes the clock trunk anew in its own session (runs/closure_trunk.rst). The
+late change is delivered as a patch to a copy of the RTL and testbench
+(eco/late_change.patch, CTRL bit 11) with its model, cases, bench runs and
+lockstep run, and as a script on the routed layout (make eco-layout).
 
 Open, each in signoff/pending with its figure and cause: the add-compare-select
-loop misses the core clock by 1.87 ns at the slow corner, and the
+loop misses the core clock by 1.89 ns at the slow corner, and the
 restructurings of the RTL and the repairs tried so far did not close it
-(runs/loop_timing.rst); clock skew over all sinks is 0.601 ns at the slow
-corner, 1 ps over its limit. The second revision misses setup by 4.16 ns,
-because the patch weights each a-priori value after the read register, on the
-canceller's window path; moving the weighting ahead of that register is the
-next change to it. Its hold, slew and one port buffer are open too, and the
-room kept beside the read point was 90% full, not below 60%. The block is not
-signed off.
+(runs/loop_timing.rst); about 60 other endpoints fail setup and the closure
+ECO repairs no setup; one net of the first revision is 11 ps over the slew
+limit. The patch now weights each a-priori word as it is read, which keeps
+the weight off the group-select path (-0.19 ns at placement against -4.16 ns
+signed off for the first patch), but its 1291 new cells overfill the room
+beside the read point (98.5% in the worst bin, against the plan's 60%), and
+detailed routing converges slowly there. Spreading the cells routed them
+across an a-priori memory (runs/late_change_read.rst). The second revision's
+setup, hold, slew, routing, LVS and clock skew are therefore open, and the
+block is not signed off.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
