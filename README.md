@@ -86,7 +86,7 @@ and that layout was not routed to the end (runs/late_change_read.rst).
 | routing, LVS | no violation | pass | one short to VDD over `u_apr_mem0` fails both | signoff routing, lvs |
 | DRC, antennas | no violation | pass | pass | signoff drc, antenna |
 | equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
-| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | pass | signoff ir |
+| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | signoff ir |
 | clock skew, insertion (own check) | 0.6 ns, 3.0 ns | 0.685 ns fails, 2.96 ns | 0.647 ns fails, 2.928 ns | make check-clocks |
 | scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.5%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
 
@@ -96,8 +96,8 @@ runs/ give the tool's own lines for each figure.
 ## Release 1.0
 
 Release 1.0 is the state of commit 2a02162: the frozen RTL of commit 121e604
-for the first revision, the first patch in eco/late_change.patch for the
-second, and the flow, closure and late-change scripts that built both. Its
+for the first revision, the first patch (eco/late_change.patch as it stood
+at that commit) for the second, and the flow, closure and late-change scripts that built both. Its
 figures come from the release 1.0 build (runs/release.rst), whose base layout
 was built at commit f9464b7, which differs only in the closure stage.
 
