@@ -41,6 +41,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 29   late change on 26       0.60     patch and repair, stopped [13]    -1.68 [3]  -255.5 [3]   \-         \-        \-   \-           Late change: weight at the word read
 30   frozen (121e604) [8]    0.60     GDS, sign-off run (395a9a1)       -1.89 [6]  -299.5 [6]   0.03 [6]   \-        0    1.205        Release builds
 31   late change on 30       0.60     GDS, sign-off run (7e98765)       -9.96 [6]  -786.4 [6]   -0.03 [6]  \-        18   1.213        Release builds
+32   frozen (121e604) [8]    0.60     closure ECO on 26's base [11]     -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    \-           Closure ECO with the clock trunk routed anew
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.

@@ -159,6 +159,37 @@ The clock report passed at every corner in both modes. The latest register is st
 the base layout's sign-off parasitics with estimates for the wires that it changed. The release build
 of commit 395a9a1 signs it off (runs/release.rst).
 
+Nets near the slew limit (run 32)
+---------------------------------
+
+On the build of commit 395a9a1 one net, ``move_write_data[11]``, came out 11 ps over the slew limit at
+sign-off, at three of its loads. The closure ECO buffered only the drivers of nets that its own view
+already put over the limit. It now also buffers a logic driver whose net has a load over
+CLOSURE_SLEW_NEAR (0.9 ns) at the slow corner, and it does so ahead of hold repair: a first try that
+buffered after hold repair left 13 hold endpoints 0.053 ns short at the fast corner in its own view.
+
+Run 32 is that closure stage on the release 1.0 build's base layout and sign-off parasitics, with
+sign-off's parasitics, electrical, slack, routing and antenna checks after it::
+
+   Closure ECO: net move_write_data[11] of sg13g2_sdfrbpq_2 u_interleave.write_value\[5\]$_DFFE_PP_
+     given a sg13g2_buf_4 at its driver
+   Closure ECO: 7 nets over the slew limit, 6 drivers buffered (191 s)
+   Closure ECO: after repair fast: setup 1.282 ns, hold 0.051 ns
+   PASS  electrical   19 of 19 items passed, 166 s
+   OPEN  slack        38 of 39 items passed, 168 s
+        fail setup/func/slow_1p08V_125C: -1.8707 ns (at least 0), ... 296 of 10955 endpoints miss
+
+=========================================  ==========================  ==========================
+figure                                     build of 395a9a1            run 32
+=========================================  ==========================  ==========================
+slew misses, slow                          3 (1.011 ns)                0
+hold, worst corner                         +0.030 ns                   +0.030 ns
+setup, slow, func                          -1.887 ns, 310 endpoints    -1.871 ns, 296 endpoints
+=========================================  ==========================  ==========================
+
+Routing and antennas passed. Run 32 was not a whole sign-off run: DRC, LVS, IR drop and the own checks were not run on it, and
+the second revision was not laid out on it.
+
 Late change on run 20 with the trunk routed anew
 ------------------------------------------------
 

@@ -346,6 +346,52 @@ repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSUR
 unset_dont_touch $held
 progress "design repaired with margins, [llength $held] nets on failing paths held, setup [worst_slack max slow] ns"
 
+# Buffer the drivers of nets that still miss the slew limit on the extracted wires
+# This runs ahead of hold repair, since a buffer put in after it left 13 hold endpoints short at the fast
+# corner in a trial.
+# Design repair judges a net on its placement estimate, which is far shorter than the routed wire of a
+# detoured net (an o21ai_1 gave 1.5 ns into 100 fF on run 23). Each such net that a logic cell drives gets
+# a buffer beside that cell, which takes the whole wire.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set slew_nets [get_full_name $net] $net }
+  }
+}
+
+# Take the nets near the limit as well
+# On the build of commit 395a9a1 one net that this stage had rerouted came out 11 ps over the limit at
+# sign-off, so a net whose slowest load sees more than CLOSURE_SLEW_NEAR ns is buffered too.
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $::env(CLOSURE_SLEW_NEAR)} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set slew_nets [get_full_name $net] $net }
+  }
+}
+set slew_buffers 0
+dict for {net_name net} $slew_nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$driver_inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_antenna* $master]} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [middle [list $driver]] x y
+  insert_buffer -buffer_cell $::env(CLOSURE_SLEW_BUFFER) -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_eco -net_name slew_eco_net
+  incr slew_buffers
+  puts "Closure ECO: net $net_name of $master [$driver_inst getName] given a $::env(CLOSURE_SLEW_BUFFER) at its driver"
+}
+progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
+
 # Repair hold at both corners without losing setup
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -setup_margin 0.0 -verbose
 progress "hold repaired, setup [worst_slack max slow] ns"
@@ -371,38 +417,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$delayed == 0} break
 }
 
-# Buffer the drivers of nets that still miss the slew limit on the extracted wires
-# Design repair judges a net on its placement estimate, which is far shorter than the routed wire of a
-# detoured net (an o21ai_1 gave 1.5 ns into 100 fF on run 23). Each such net that a logic cell drives gets
-# a buffer beside that cell, which takes the whole wire.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits
-set slew_text [sta::redirect_string_end]
-set slew_nets {}
-foreach line [split $slew_text "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { dict set slew_nets [get_full_name $net] $net }
-  }
-}
-set slew_buffers 0
-dict for {net_name net} $slew_nets {
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set driver_inst [sta::sta_to_db_inst [$driver instance]]
-  set master [[$driver_inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master] || [string match sg13g2_antenna* $master]} continue
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  lassign [middle [list $driver]] x y
-  insert_buffer -buffer_cell $::env(CLOSURE_SLEW_BUFFER) -load_pins $loads \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name slew_eco -net_name slew_eco_net
-  incr slew_buffers
-  puts "Closure ECO: net $net_name of $master [$driver_inst getName] given a $::env(CLOSURE_SLEW_BUFFER) at its driver"
-}
-progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
 report_state "after repair"
 
 # Stop on a loss of setup in repair

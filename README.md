@@ -180,7 +180,8 @@ loop misses the core clock by 1.89 ns at the slow corner, and the
 restructurings of the RTL and the repairs tried so far did not close it
 (runs/loop_timing.rst); about 60 other endpoints fail setup and the closure
 ECO repairs no setup; one net of the first revision is 11 ps over the slew
-limit. The patch now weights each a-priori word as it is read, which keeps
+limit, which the closure ECO now buffers (run 32 in runs/closure_trunk.rst,
+not yet a whole build). The patch now weights each a-priori word as it is read, which keeps
 the weight off the group-select path (-0.19 ns at placement against -4.16 ns
 signed off for the first patch), but its 1291 new cells overfill the room
 beside the read point (98.5% in the worst bin, against the plan's 60%), and
