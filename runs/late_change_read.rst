@@ -151,8 +151,8 @@ Cells in place, routed again
 The late change of commit f6e757b (the copied cells in place) was run again on the release 1.0 build's
 first revision, through detailed routing. It repeated the first trial exactly up to the point where that
 trial had been stopped. Its detailed routing went by rounds from 12,411 violations to 2,921, 2,731,
-1,201, 834, 632, 560, 398, 375, 281, 216, 176, 176, 147 and 130, at about five minutes a round, and it
-had not ended when this record was written, after 15 of its 30 rounds.
+1,201, 834, 632, 560, 398, 375, 281, 216, 176, 176, 147, 130 and 111, at about five minutes a round, and
+it had not ended when this record was written, after 16 of its 30 rounds. The session's end stopped it.
 
 Not run or not checked
 ----------------------
