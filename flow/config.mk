@@ -138,6 +138,9 @@ export CLOSURE_SLEW_NEAR = 0.9
 # Late change on the routed layout
 # An input port that the change reads for the first time gets the same buffer as the closure's ports.
 export ECO_PORT_BUFFER = sg13g2_buf_4
+# New cells fill 20 um bins to at most this share of cell area, which is near the placement's own density
+# around the symbol window, so that the router meets no bin that the patch alone has filled.
+export ECO_BIN_DENSITY = 0.65
 
 # Fill cells only, since the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

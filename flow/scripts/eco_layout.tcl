@@ -704,10 +704,109 @@ foreach name [lsort -unique [lmap net $released {$net getName}]] {
 }
 progress "[llength $removed_cells] cells swept from the old cones"
 
+# Spread new cells over the free room nearest their places
+# Each cell goes to the nearest 20 um bin whose cell area stays under ECO_BIN_DENSITY with it. Bins are
+# searched outward around macros and their halos, never across them, because a cell placed on the far side
+# of a memory from its registers gets wires round the macro that the placement estimate does not see.
+# Without this the legalizer packed the copied cells at the read point to 98.5% of a 40 um bin, and
+# detailed routing had not converged after 16 rounds.
+proc spread_into_room {cells} {
+  set bin [expr {round(20.0 * $::dbu)}]
+  set core [$::block getCoreArea]
+  set columns [expr {([$core xMax] - [$core xMin]) / $bin}]
+  set rows [expr {([$core yMax] - [$core yMin]) / $bin}]
+  set limit [expr {$::env(ECO_BIN_DENSITY) * $bin * $bin}]
+  foreach inst $cells {
+    set moving($inst) 1
+  }
+
+  # Sum the area of the cells that stay, and block the bins under macros and their halos
+  array set area {}
+  set halo [expr {round(10.0 * $::dbu)}]
+  foreach inst [$::block getInsts] {
+    if {[info exists moving($inst)] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      set first_column [expr {max(0, ([$box xMin] - $halo - [$core xMin]) / $bin)}]
+      set last_column [expr {min($columns - 1, ([$box xMax] + $halo - [$core xMin]) / $bin)}]
+      set first_row [expr {max(0, ([$box yMin] - $halo - [$core yMin]) / $bin)}]
+      set last_row [expr {min($rows - 1, ([$box yMax] + $halo - [$core yMin]) / $bin)}]
+      for {set column $first_column} {$column <= $last_column} {incr column} {
+        for {set row $first_row} {$row <= $last_row} {incr row} {
+          set blocked($column,$row) 1
+        }
+      }
+      continue
+    }
+    set key "[expr {([$box xMin] - [$core xMin]) / $bin}],[expr {([$box yMin] - [$core yMin]) / $bin}]"
+    if {![info exists area($key)]} { set area($key) 0.0 }
+    set area($key) [expr {$area($key) + double([$box getDX]) * [$box getDY]}]
+  }
+
+  # Search outward from each cell's bin, nearest bins first, with the order kept for each start bin
+  set spread 0
+  set worst 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set cell_area [expr {double([$box getDX]) * [$box getDY]}]
+    set column [expr {min($columns - 1, max(0, ([$box xMin] - [$core xMin]) / $bin))}]
+    set row [expr {min($rows - 1, max(0, ([$box yMin] - [$core yMin]) / $bin))}]
+    set start "$column,$row"
+    if {![info exists order($start)]} {
+      # A cell that repair left over a macro leaves it by the shortest way
+      set across [info exists blocked($start)]
+      set order($start) {}
+      set seen($start,$start) 1
+      set queue [list $start]
+      while {[llength $queue] && [llength $order($start)] < 4000} {
+        set next {}
+        foreach key $queue {
+          if {![info exists blocked($key)]} { lappend order($start) $key }
+          lassign [split $key ,] c r
+          foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+            set c2 [expr {$c + $dc}]
+            set r2 [expr {$r + $dr}]
+            if {$c2 < 0 || $r2 < 0 || $c2 >= $columns || $r2 >= $rows} continue
+            set other "$c2,$r2"
+            if {[info exists seen($start,$other)] || ([info exists blocked($other)] && !$across)} continue
+            set seen($start,$other) 1
+            lappend next $other
+          }
+        }
+        set queue $next
+      }
+    }
+    set target ""
+    foreach key $order($start) {
+      set used [expr {[info exists area($key)] ? $area($key) : 0.0}]
+      if {$used + $cell_area <= $limit} {
+        set target $key
+        break
+      }
+    }
+    if {$target eq ""} {
+      error "ECO: no bin within reach of [$inst getName] has room for it"
+    }
+    set used [expr {[info exists area($target)] ? $area($target) : 0.0}]
+    set area($target) [expr {$used + $cell_area}]
+    if {$target ne $start} { incr spread }
+    set worst [expr {max($worst, $area($target) / ($bin * $bin))}]
+
+    # Scatter the cells of one bin over it, so that the legalizer starts from a spread
+    lassign [split $target ,] c r
+    set count [incr placed_in($target)]
+    set x [expr {[$core xMin] + $c * $bin + int(($count * 37 % 97) / 97.0 * ($bin - [$box getDX]))}]
+    set y [expr {[$core yMin] + $r * $bin + int(($count * 13 % 47) / 47.0 * ($bin - [$box getDY]))}]
+    $inst setLocation $x $y
+  }
+  progress "$spread of [llength $cells] cells spread to other 20 um bins, fullest bin they joined at [format %.1f [expr {100 * $worst}]]%"
+}
+
 # Place the new cells beside the cells that they serve, with every other cell locked
 foreach inst [concat $added_cells $added_registers] {
   set is_added($inst) 1
 }
+spread_into_room $added_cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_added($inst)]} {
@@ -930,6 +1029,13 @@ foreach inst $locked {
     incr resized
   }
 }
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![info exists before($inst)] && ![info exists is_added($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend repair_cells $inst
+  }
+}
+spread_into_room $repair_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
