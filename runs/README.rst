@@ -42,6 +42,9 @@ run  RTL                     density  stage reached                     WNS (ns)
 30   frozen (121e604) [8]    0.60     GDS, sign-off run (395a9a1)       -1.89 [6]  -299.5 [6]   0.03 [6]   \-        0    1.205        Release builds
 31   late change on 30       0.60     GDS, sign-off run (7e98765)       -9.96 [6]  -786.4 [6]   -0.03 [6]  \-        18   1.213        Release builds
 32   frozen (121e604) [8]    0.60     closure ECO on 26's base [11]     -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    \-           Closure ECO with the clock trunk routed anew
+33   frozen (121e604) [8]    0.60     GDS, sign-off run (0e0dcad)       -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    1.205        Release builds
+34   late change on 33       0.60     GDS, sign-off run (0e0dcad)       -18.9 [6]  -951.1 [6]   -0.04 [6]  \-        0    1.217        Release builds
+35   late change on 30       0.60     detailed route, four trials [14]  \-         \-           \-         \-        35   \-           Late change: weight at the word read
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -73,6 +76,9 @@ column counts the detailed router's violations.
 [13] run 29 is three trials of the patch of commit 395a9a1 on run 26, up to placement and repair, with
 the last one's figures; its routed trials are in the same record.
 
+[14] placement of the copied cells by their placed neighbours, on the first revision of run 30; the DRC
+column gives the best trial's violations after 30 rounds of detailed routing. None reached sign-off.
+
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.
 Runs 3 and 4 used the RTL of the working tree at that time. The fault tests of the project's own checks
@@ -90,7 +96,7 @@ the tree, the SRAM clock buffers, 355 delay cells at the SRAM inputs and 354 hol
 
 Runs 15 to 17 used the frozen RTL and the fixed outline. Run 16 continued the clock tree of run 15 with
 new global-route settings, and runs 17 and 18 continued it with repair on the global routes. layout.png shows
-run 16 and congestion.png the global routing of its clock-tree database.
+the first revision of run 33.
 
 Power grid with Metal5 core straps records the grid that follows run 18. It was measured on run 18's
 databases with the grid built again, and on a floorplan of run 18's synthesized netlist, so it has no

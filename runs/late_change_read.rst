@@ -154,11 +154,81 @@ trial had been stopped. Its detailed routing went by rounds from 12,411 violatio
 1,201, 834, 632, 560, 398, 375, 281, 216, 176, 176, 147, 130 and 111, at about five minutes a round, and
 it had not ended when this record was written, after 16 of its 30 rounds. The session's end stopped it.
 
+Cells spread over 20 um bins (commit 0e0dcad)
+----------------------------------------------
+
+All trials below ran on the first revision of the build of commit 395a9a1, whose base layout is the
+same as that of the build of commit 0e0dcad (runs/release.rst). Commit 0e0dcad moves each copied cell,
+in the order of copying, to the nearest 20 um bin whose cell area stays under 65% with it
+(``ECO_BIN_DENSITY``), searched outward in rings from the cell's register, around the memories and their
+10 um halos. The repair cells are spread the same way after repair.
+
+=========================================  ======================  ======================
+figure                                     copied cells in place   spread over bins
+=========================================  ======================  ======================
+copied cells in another bin                \-                      915 of 951
+repair cells, moved by the spread          340, \-                 380, 329
+first-revision cells resized and moved     142                     144
+worst 40 um bin around new cells           98.5%                   85.8%
+global routing                             670 s                   301 s
+detailed routing, violations by round      12411, 2921, 2731,      13603, 2069, 1929,
+                                           ..., 111 after 16       180, 16, 0
+antenna stage                              not reached             33 nets, 51 diodes, 51 min
+=========================================  ======================  ======================
+
+The layout routed clean, but ``signoff run signoff/aegirine_eq_eco.toml --only
+slack,electrical,routing,frozen`` on the trial found the patch's paths far too slow::
+
+   fail setup/func/slow_1p08V_125C: -17.566 ns (at least 0), apr_select[1]$_DFF_P_/Q to
+     u_trellis.u_canceller.window_values[5][6]$_DFF_P_/D; 440 of 10961 endpoints miss
+   fail slew/func/slow_1p08V_125C: 718 pins over; worst u_trellis.u_canceller.window_values[5][4]$_DFF_P_/D
+     5.81 ns (at most 1)
+
+On the worst path single cells drive 230 to 300 fF (``fanout48489``, a ``buf_1`` with 260 fF;
+``eco_cell_852``, a ``nor2_1`` with 229 fF). The ring search fills one bin and then takes the next bin of
+the ring, which can lie on the other side of the ring, so cells of one cone end up hundreds of um apart.
+The spread of the repair cells after repair then moved the buffers that repair had placed on long nets.
+Routing, frozen and hold (-0.019 ns on 2 endpoints) were nearer their limits. The build of commit 0e0dcad
+repeated this with -18.86 ns and 742 slew pins.
+
+The clock skew of the trial was 0.606 ns at the slow corner (2.880 ns latest, 2.274 ns earliest). The
+antenna stage routes the clock trunk anew, and the trunk nets ``clock_trunk_4`` and ``clock_trunk_6``,
+which run north through the patch's region near x = 1760 um, came out slower: their wire delays to the
+next trunk buffer grew from 0.034 and 0.049 ns to 0.071 and 0.070 ns, and every leaf behind them, the
+group gate of ``u_soft_output`` and ``u_apr_mem1`` among them, is about 0.13 ns later than in the first
+revision.
+
+Cells placed by their neighbours (trials)
+-----------------------------------------
+
+Four trials followed on the same start, none adopted. Each copied cell aimed at the middle of the pins
+that it connects to and that were placed already, on nets of at most 16 pins, and took the nearest bin
+under 65% from there. Repair cells stayed where repair put them.
+
+- Neighbours alone: 574 cells left their aimed bin, 47 um from it on average, repair added 216 cells
+  and resized 3 of the first revision, and the worst 40 um bin was at 86.8%. Detailed routing ended its
+  30 rounds with 35 violations, shorts of four nets to the supply pins of ``u_apr_mem1`` on Metal4 and
+  to its strap grid on Metal5 at y = 1236 to 1280 um, in the memory's pin band. The nets run from
+  repair's long-wire buffers in the channel between the a-priori memories to cells placed just below
+  ``u_apr_mem1``, whose aim lay inside the memory.
+- A Metal4 obstruction over every memory did not change the router's course (35 violations after 12
+  rounds), and was stopped.
+- Cells aimed at a corner of a memory that a wire to a neighbour would cross (144 cells), and no new
+  cell in the channels between facing memories: 380 violations after 27 rounds, shorts on Metal5 and
+  Metal4 over both a-priori memories on nets of the first revision that the patch rerouted
+  (``word[53]``, ``apr_mem_rdata[113]``).
+- The same with the global router's capacity over the memories set to zero on Metal2 to Metal5: 2,473
+  violations after eight rounds, since every net out of the channel then takes its west mouth. It was
+  stopped.
+
+The router fails where the patch's nets reach the a-priori memories' pin bands, and succeeds when the new
+cells lie together near the window registers, as in the spread of commit 0e0dcad. The next attempt keeps
+that placement, fills bins in an order in which each next bin adjoins the last, and leaves the repair
+cells where repair puts them.
+
 Not run or not checked
 ----------------------
 
-No layout of the current patch has been signed off. The trials ran on the release 1.0 build's first
-revision, not on that of commit 395a9a1, and the placement figures rest on placement parasitics, which
-the spread build showed to be far too kind here. The room around the read point is the cause to work on:
-the plan keeps it below 60%, the base layout leaves it at about 90%, and the current patch adds about
-twice the cells of the first.
+The trials were judged by detailed routing, and the first by a partial sign-off run. None of the
+trials of placement by neighbours reached timing or sign-off. The patch's setup, slew and capacitance
+misses and the clock skew of the second revision are open (signoff/pending).

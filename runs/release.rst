@@ -4,7 +4,106 @@ Release builds
 Each build below is ``make signoff`` in a fresh clone of the repository, with its build folder empty at
 the start. The run rebuilds the first revision from synthesis to GDS, runs the closure ECO on it, builds
 the hand-off views, and lays out the second revision on that layout, then runs both sign-off
-configurations and every own check of both revisions. Release 1.0 is the first of them.
+configurations and every own check of both revisions. Release 1.0 is the first of them, and the build of
+commit 0e0dcad the first that did all of this in one invocation at one commit.
+
+Build of commit 0e0dcad
+-----------------------
+
+The build of commit 0e0dcad is the first in which one ``make signoff`` built and signed off both
+revisions at one commit. It has the closure ECO's buffering of nets near the slew limit (run 32 in
+runs/closure_trunk.rst) and the late change's spread of new cells over 20 um bins
+(runs/late_change_read.rst).
+
+How the run went
+~~~~~~~~~~~~~~~~
+
+``make signoff`` started at 10:47 in a fresh clone at commit 0e0dcad, with its build folder empty.
+Synthesis to the routed base layout took 82 minutes on eight threads, with a late-change trial on six
+threads beside it, and the closure ECO 17 minutes. The first revision's views, sign-off run and own
+checks then ran beside the second revision's layout, views, sign-off run and own checks, all in that one
+invocation. No file of the clone was changed during the run.
+
+First revision
+~~~~~~~~~~~~~~
+
+The closure ECO shortened 13 balance chains by 30 buffers, moved 3 clock leaf buffers and copied 4,
+buffered 4 ports, and gave 6 drivers of nets near the slew limit a ``sg13g2_buf_4``, among them
+``move_write_data[11]``. It added 79 cells and rerouted 305 nets. ``signoff run
+signoff/aegirine_eq.toml -j 8 --record`` gave SIGNOFF FAIL, with 27 checks passed::
+
+   FAIL  electrical   19 of 20 items passed, 193 s
+        fail pending/*: nothing fails under the pending row aegirine_eq:electrical: remove the row
+   OPEN  slack        38 of 39 items passed, 196 s
+        fail setup/func/slow_1p08V_125C: -1.8707 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q
+          to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 296 of 10955
+          endpoints miss, by 291.3 ns in all
+
+Electrical fails only on its stale pending row: slew, capacitance, fanout and port buffers pass at every
+corner, so the row was removed after the run. Setup at the slow corner (the add-compare-select loop) is
+the layout's only miss. Hold (+0.030 ns at the fast corner), DRC (43 minutes, density not checked, SRAM
+macros as black boxes), LVS, routing, antennas, IR drop (0.10% VDD, 0.13% VSS), the netlist against the
+RTL and equivalence passed. The own checks passed: the clock report with insertion 2.751 ns and skew
+0.512 ns at the slow corner, scan shift through the nine chains, idle standard-cell power at 5.5% of full
+load, and the four-state simulation.
+
+======================================  ========================  ========================
+figure                                  build of 395a9a1          build of 0e0dcad
+======================================  ========================  ========================
+setup, slow, func                       -1.89 ns, 310 endpoints   -1.87 ns, 296 endpoints
+hold, worst corner                      +0.030 ns                 +0.030 ns
+slew misses, slow                       3 (1.011 ns)              0
+clock insertion, slow [1]               2.745 ns                  2.751 ns
+clock skew, slow / typical / fast [1]   0.506 / 0.40 / 0.33 ns    0.512 / 0.41 / 0.33 ns
+IR drop, VDD / VSS                      0.10% / 0.13%             0.10% / 0.13%
+power at the workload                   104.8 mW                  104.8 mW
+======================================  ========================  ========================
+
+[1] ``make check-clocks``, on the layout and the flow's extracted parasitics.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The late change copied 951 cells and swept 444, spread the copied cells over 20 um bins up to 65% cell
+area, added 380 repair cells and spread them too, and resized 144 cells of the first revision. The worst
+40 um bin around the new cells was at 86.1%. Detailed routing ended with no violation, and the antenna
+stage (33 nets, the clock trunk routed anew) took 39 minutes. ``signoff run
+signoff/aegirine_eq_eco.toml -j 6 --record``, from the patched copy, passed equivalence with the
+resynthesized patched RTL, frozen, antennas, clocks, IR drop, the netlist against the RTL, the bench on
+both netlists and mutants, and gave::
+
+   fail setup/func/slow_1p08V_125C: -18.862 ns (at least 0), apr_select[1]$_DFF_P_/Q to
+     u_trellis.u_canceller.window_values[5][6]$_DFF_P_/D; 445 of 10961 endpoints miss, by 951.1 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.041076 ns (at least 0), u_interleave.u_ext_out.u_buffer.out_data[5]$_DFF_PN0_/Q
+     to u_interleave.u_apr_in.u_buffer.in_ready$_DFF_PN0_/SCD; 7 of 10954 endpoints miss
+   fail slew/func/slow_1p08V_125C: 742 pins over; worst u_trellis.u_canceller.window_values[5][9]$_DFF_P_/D
+     6.357 ns (at most 1)
+   fail capacitance/func/slow_1p08V_125C: 30 pins over; worst u_trellis.u_canceller.word[20]$_DFF_P_/Q
+     540.2 fF (at most 300)
+   fail pending/*: nothing fails under the pending row aegirine_eq_eco:routing: remove the row
+   fail pending/*: nothing fails under the pending row aegirine_eq_eco:lvs: remove the row
+
+Routing and LVS pass, and fail only on their stale pending rows. The spread cleared the routing, but
+ruined the patch's timing: the search by rings placed cells of one cone on opposite sides of a ring, and
+the spread of the repair cells after repair undid the buffering of the nets that repair had judged long.
+Cells on the worst path drive 230 to 300 fF each (runs/late_change_read.rst). This second revision is
+worse than that of release 1.0 on setup, slew and capacitance.
+
+DRC passed in 41 minutes (density not checked, SRAM macros as black boxes), and the goal on moved cells
+held with 30. The verdict was SIGNOFF FAIL, with 25 checks passed, routing and LVS failed on their stale
+pending rows alone, slack and electrical open. The own checks on this second revision gave: the clock
+report failed on skew at the slow corner (0.638 ns, insertion 2.912 ns) and on the SRAM lead (0.317 ns
+against 0.3 ns), scan shift passed through the nine chains of 611, 611, 610, 613, 611, 610, 611, 610 and
+53 flops, idle standard-cell power is 5.4% of full load, and the four-state simulation passed. The
+hand-off views of both revisions were built (``make views``, ``make views-eco``). ``make signoff`` ended
+at 14:47 with exit status 1, four hours after it started.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+DRC did not check density and treated the SRAM macros as black boxes. The base layout took 16 minutes
+longer than in the build of 395a9a1 because a trial shared the machine. Its final DEF has the same MD5
+sum as that build's, since the two commits differ only after the base layout.
 
 Build of commit 395a9a1
 -----------------------

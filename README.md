@@ -15,7 +15,7 @@ tables below say what else is met and what is open.
 
 ![Routed block](runs/layout.png)
 
-*Final layout of the first revision from the build of commit 395a9a1 (runs/release.rst),
+*Final layout of the first revision from the build of commit 0e0dcad (runs/release.rst),
 drawn by `make pictures`:
 sample memories in the west column, forward-metric memories on the north
 edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
@@ -26,28 +26,31 @@ drawn, signal wiring is hidden.*
 
 The RTL is frozen at commit 121e604, with the outline that the specification
 derives from it (RTL freeze). The block is flat, so the sign-off timing is the
-flat timing of the block. The first revision's figures are from the build of
-commit 395a9a1 (runs/release.rst): `make signoff` in a fresh clone, with its
+flat timing of the block. The figures of both revisions are from the build of
+commit 0e0dcad (runs/release.rst): `make signoff` in a fresh clone, with its
 build folder empty at the start, which rebuilt the first revision from
-synthesis to GDS, ran the closure ECO, built the views and ran sign-off and
-every own check at that one commit.
+synthesis to GDS, ran the closure ECO, laid out the second revision on it,
+and built the views and ran both sign-off runs and every own check at that
+one commit, in one invocation.
 
 ### First revision
 
 Sign-off figures are from `signoff run signoff/aegirine_eq.toml -j 8 --record`
 in that build, whose main figures are in runs/signoff.csv. Its verdict was
-SIGNOFF FAIL, with 27 checks passed, setup open and electrical failed.
+SIGNOFF FAIL, with 27 checks passed and setup open. Electrical failed only
+on a pending row that nothing failed under any more, which was removed after
+the run.
 
-| target (specification) | limit | measured, build of 395a9a1 | check |
+| target (specification) | limit | measured, build of 0e0dcad | check |
 |---|---|---|---|
-| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.89 ns in func, 310 endpoints (the add-compare-select loop); met in shift | signoff slack |
+| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.87 ns in func, 296 endpoints (the add-compare-select loop); met in shift | signoff slack |
 | core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
 | hold, every corner and mode | >= 0 | met, 0.030 ns at the fast corner | signoff slack |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 3 pins of one net at 1.01 ns against 1 ns at the slow corner (`move_write_data[11]`); the rest met | signoff electrical |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | signoff electrical |
 | clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | signoff clocks |
 | throughput `burst_cycles` | <= 800 | 441 | signoff bench (workload) |
-| core clock insertion delay | <= 3.0 ns | 2.745 ns slow, 1.855 ns typical, 1.352 ns fast | make check-clocks, extracted parasitics |
-| core clock skew, all sinks | <= 0.6 ns | 0.506 ns slow, 0.402 ns typical, 0.328 ns fast | make check-clocks |
+| core clock insertion delay | <= 3.0 ns | 2.751 ns slow, 1.859 ns typical, 1.355 ns fast | make check-clocks, extracted parasitics |
+| core clock skew, all sinks | <= 0.6 ns | 0.512 ns slow, 0.406 ns typical, 0.331 ns fast | make check-clocks |
 | SRAM clock lead, slow corner | at most 0.3 ns early | 0.09 to 0.27 ns early | make check-clocks |
 | outline | 3:2 at 50% | 2472.48 x 1648.08 um, 50.4% at the floorplan | locked goal, floorplan check |
 | routing | no overflow, no violation | 0 overflow, 0 violations, no open | flow, signoff routing |
@@ -68,26 +71,27 @@ The second revision is laid out by `make eco-layout` on the first revision's
 final layout and signed off with `signoff run signoff/aegirine_eq_eco.toml
 --record` from the patched copy. The table gives two builds: the release 1.0
 build (commit 2a02162, the first patch, which weights the three entering
-values after the lane select) and the build of commit 7e98765 (the current
+values after the lane select) and the build of commit 0e0dcad (the current
 patch, which weights each a-priori word as it is read, with the new cells
-spread along their nets). Both verdicts were SIGNOFF FAIL. The current tree
-places the new cells on the registers that they feed again (commit f6e757b),
-and that layout was not routed to the end (runs/late_change_read.rst).
+spread over 20 um bins). Both verdicts were SIGNOFF FAIL. The spread let the
+layout route clean, but put the cells of one cone far apart and moved the
+repair's buffers, so the patch's paths are far slower than in release 1.0
+(runs/late_change_read.rst).
 
-| target | limit | release 1.0 build | build of 7e98765 | check |
+| target | limit | release 1.0 build | build of 0e0dcad | check |
 |---|---|---|---|---|
 | RTL: bench, mutants of the changed code | signoff bars | pass | pass (12 runs; 16 of 16 items) | make eco-bench, eco-mutants (runs/late_change_read.rst) |
 | RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | 12 runs, no mismatch | make eco-lockstep on e012426 |
-| existing cells moved | <= 400 | 23 | 9 (1183 added, 432 removed, 31 resized) | signoff goals |
+| existing cells moved | <= 400 | 23 | 30 | signoff goals |
 | macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | signoff frozen |
-| core clock, slow corner | setup slack >= 0 | -4.16 ns, 344 endpoints | -9.96 ns, 419 endpoints (spread cells across `u_apr_mem1`) | signoff slack |
-| hold, every corner and mode | >= 0 | -0.039 ns, 3 endpoints | -0.029 ns, 5 endpoints | signoff slack |
-| slew, capacitance and port buffers | Liberty and SDC limits | 81 slew misses; `apb_pwdata[11]` without a buffer | 1063 slew and 81 capacitance misses; every port buffered | signoff electrical |
-| routing, LVS | no violation | pass | one short to VDD over `u_apr_mem0` fails both | signoff routing, lvs |
+| core clock, slow corner | setup slack >= 0 | -4.16 ns, 344 endpoints | -18.86 ns, 445 endpoints (the patch's cells spread apart) | signoff slack |
+| hold, every corner and mode | >= 0 | -0.039 ns, 3 endpoints | -0.041 ns, 7 endpoints | signoff slack |
+| slew, capacitance and port buffers | Liberty and SDC limits | 81 slew misses; `apb_pwdata[11]` without a buffer | 742 slew and 30 capacitance misses; every port buffered | signoff electrical |
+| routing, LVS | no violation | pass | pass (both checks failed only on their stale pending rows, since removed) | signoff routing, lvs |
 | DRC, antennas | no violation | pass | pass | signoff drc, antenna |
 | equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
 | static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | signoff ir |
-| clock skew, insertion (own check) | 0.6 ns, 3.0 ns | 0.685 ns fails, 2.96 ns | 0.647 ns fails, 2.928 ns | make check-clocks |
+| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.685 ns fails, 2.96 ns | 0.638 ns and SRAM lead 0.317 ns fail, 2.912 ns | make check-clocks |
 | scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.5%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
 
 Every open item stands in signoff/pending with its figure. The records in
@@ -111,11 +115,14 @@ and fast corners, the netlist, SPEF at each corner and the SDC of each mode)
 were built in that run by `make views` and `make views-eco`, and are build
 results, not committed.
 
-The later build of commit 395a9a1 is not a release. Its first revision came
-from one `make signoff` at that commit and meets the clock skew limit, with
-a new slew miss of 11 ps on one net. Its second revision was laid out at
-commit 7e98765 after the late-change job was stopped, and is worse than that
-of release 1.0.
+The build of commit 0e0dcad is not a release either, although it is the
+first in which one `make signoff` built and signed off both revisions at one
+commit, with the views of both. Its first revision is the best so far: only
+the loop's setup miss is left, and the clock report passes. Its second
+revision routes clean but misses setup by 18.86 ns, with 742 slew misses,
+which is worse than the second revision of release 1.0. The earlier build of
+commit 395a9a1 is not a release, since its second revision was laid out at
+another commit.
 
 ## Required tools
 
@@ -162,33 +169,33 @@ go to build/, which you can make a link to a cache folder.
 
 ## Status
 
-Closed in the build of commit 395a9a1 for the first revision: hold, clock
-slew and port skew at every corner; clock insertion delay, skew over all
-sinks and the SRAM lead; the power grid with Metal5 core straps and its IR
-drop on both rails; antennas, routing, DRC and LVS; the netlist against the
-RTL, equivalence, crossings, the bench on both netlists, scan shift, the
-four-state check and idle power. The closure ECO (make closure) repairs hold,
-slew, bare ports and clock leaves on sign-off's parasitics, shortens the
-balance chains in front of late clock sinks, chains of two included, and
-routes the clock trunk anew in its own session (runs/closure_trunk.rst). The
-late change is delivered as a patch to a copy of the RTL and testbench
-(eco/late_change.patch, CTRL bit 11) with its model, cases, bench runs and
-lockstep run, and as a script on the routed layout (make eco-layout).
+Closed in the build of commit 0e0dcad for the first revision: hold, slew,
+capacitance, fanout, port buffers, clock slew and port skew at every corner;
+clock insertion delay, skew over all sinks and the SRAM lead; the power grid
+with Metal5 core straps and its IR drop on both rails; antennas, routing, DRC
+and LVS; the netlist against the RTL, equivalence, crossings, the bench on
+both netlists, scan shift, the four-state check and idle power. The closure
+ECO (make closure) repairs hold, slew, nets near the slew limit, bare ports
+and clock leaves on sign-off's parasitics, shortens the balance chains in
+front of late clock sinks, and routes the clock trunk anew in its own session
+(runs/closure_trunk.rst). The late change is delivered as a patch to a copy
+of the RTL and testbench (eco/late_change.patch, CTRL bit 11) with its model,
+cases, bench runs and lockstep run, and as a script on the routed layout
+(make eco-layout), whose second revision now routes clean.
 
 Open, each in signoff/pending with its figure and cause: the add-compare-select
-loop misses the core clock by 1.89 ns at the slow corner, and the
+loop misses the core clock by 1.87 ns at the slow corner, and the
 restructurings of the RTL and the repairs tried so far did not close it
 (runs/loop_timing.rst); about 60 other endpoints fail setup and the closure
-ECO repairs no setup; one net of the first revision is 11 ps over the slew
-limit, which the closure ECO now buffers (run 32 in runs/closure_trunk.rst,
-not yet a whole build). The patch now weights each a-priori word as it is read, which keeps
-the weight off the group-select path (-0.19 ns at placement against -4.16 ns
-signed off for the first patch), but its 1291 new cells overfill the room
-beside the read point (98.5% in the worst bin, against the plan's 60%), and
-detailed routing converges slowly there. Spreading the cells routed them
-across an a-priori memory (runs/late_change_read.rst). The second revision's
-setup, hold, slew, routing, LVS and clock skew are therefore open, and the
-block is not signed off.
+ECO repairs no setup. In the second revision, the spread of the patch's new
+cells over 20 um bins cleared the room beside the read point enough to route
+(86.1% in the worst 40 um bin, against 98.5% with the cells in place and the
+plan's 60%), but it placed cells of one cone far apart and moved the repair's
+buffers, which leaves setup at -18.86 ns, 742 slew and 30 capacitance misses,
+hold at -0.041 ns on 7 endpoints, and a clock skew of 0.638 ns with the SRAM
+lead at 0.317 ns, since the antenna stage routes the clock trunk anew through
+the patch's region. Four trials that placed the cells by their neighbours did
+not route (runs/late_change_read.rst). The block is not signed off.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
