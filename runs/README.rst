@@ -45,6 +45,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 33   frozen (121e604) [8]    0.60     GDS, sign-off run (0e0dcad)       -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    1.205        Release builds
 34   late change on 33       0.60     GDS, sign-off run (0e0dcad)       -18.9 [6]  -951.1 [6]   -0.04 [6]  \-        0    1.217        Release builds
 35   late change on 30       0.60     detailed route, four trials [14]  \-         \-           \-         \-        35   \-           Late change: weight at the word read
+36   late change on 30       0.60     GDS, partial sign-off [15]        -13.5 [6]  -754.6 [6]   -0.05 [6]  \-        0    \-           Late change: weight at the word read
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -78,6 +79,9 @@ the last one's figures; its routed trials are in the same record.
 
 [14] placement of the copied cells by their placed neighbours, on the first revision of run 30; the DRC
 column gives the best trial's violations after 30 rounds of detailed routing. None reached sign-off.
+
+[15] bins taken round each ring and repair cells left in place, on the first revision of run 30, judged by
+sign-off's slack, electrical, routing and frozen checks alone.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

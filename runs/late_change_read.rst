@@ -222,13 +222,33 @@ under 65% from there. Repair cells stayed where repair put them.
   stopped.
 
 The router fails where the patch's nets reach the a-priori memories' pin bands, and succeeds when the new
-cells lie together near the window registers, as in the spread of commit 0e0dcad. The next attempt keeps
-that placement, fills bins in an order in which each next bin adjoins the last, and leaves the repair
-cells where repair puts them.
+cells lie together near the window registers, as in the spread of commit 0e0dcad.
+
+Bins taken round each ring (trial)
+----------------------------------
+
+A last trial kept the spread of commit 0e0dcad, but walked each ring of bins round its start, so that
+the next bin taken adjoins the last, and moved only those repair cells that lay on a memory or its halo
+(128 of 388). Detailed routing ended with no violation after five rounds (13,087, 1,927, 1,935, 104, 0),
+and the antenna stage added 34 diodes. A partial sign-off run on the trial gave::
+
+   fail setup/func/slow_1p08V_125C: -13.517 ns (at least 0), apr_select[1]$_DFF_P_/Q to
+     u_trellis.u_canceller.window_values[5][6]$_DFF_P_/D; 437 of 10961 endpoints miss
+   fail slew/func/slow_1p08V_125C: 790 pins over; worst eco_cell_856/A 5.26 ns (at most 1)
+   fail hold/func/fast_1p32V_m40C: -0.054235 ns (at least 0), 6 of 10954 endpoints miss
+
+The clock report gave a skew of 0.669 ns and an SRAM lead of 0.321 ns at the slow corner. The trial was
+not adopted. Its patch path read -0.55 ns with placement parasitics on the routed layout, and that of
+commit 0e0dcad's spread -2.45 ns, against -13.5 and -17.6 ns signed off: the wires from the read
+registers in the channel to the cells near the window registers run far longer than the placement
+estimate, on which the late change repairs. The next step is a repair of the second revision on
+sign-off's parasitics after routing, as the closure ECO does for the first revision, with incremental
+routing after it.
 
 Not run or not checked
 ----------------------
 
-The trials were judged by detailed routing, and the first by a partial sign-off run. None of the
-trials of placement by neighbours reached timing or sign-off. The patch's setup, slew and capacitance
+The trials were judged by detailed routing, and the first and the last by a partial sign-off run on
+slack, electrical, routing and frozen. None of the trials of placement by neighbours reached timing or
+sign-off. The patch's setup, slew and capacitance
 misses and the clock skew of the second revision are open (signoff/pending).

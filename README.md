@@ -195,7 +195,12 @@ buffers, which leaves setup at -18.86 ns, 742 slew and 30 capacitance misses,
 hold at -0.041 ns on 7 endpoints, and a clock skew of 0.638 ns with the SRAM
 lead at 0.317 ns, since the antenna stage routes the clock trunk anew through
 the patch's region. Four trials that placed the cells by their neighbours did
-not route (runs/late_change_read.rst). The block is not signed off.
+not route, and one that took adjacent bins routed clean with setup at
+-13.5 ns (runs/late_change_read.rst). The late change repairs on placement
+parasitics, and the routed wires out of the channel between the a-priori
+memories are far longer than that estimate, so the next step is a repair of
+the second revision on sign-off's parasitics after routing. The block is not
+signed off.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
