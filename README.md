@@ -115,7 +115,7 @@ and fast corners, the netlist, SPEF at each corner and the SDC of each mode)
 were built in that run by `make views` and `make views-eco`, and are build
 results, not committed.
 
-The build of commit 0e0dcad is not a release either, although it is the
+The build of commit 0e0dcad is not a release, although it is the
 first in which one `make signoff` built and signed off both revisions at one
 commit, with the views of both. Its first revision is the best so far: only
 the loop's setup miss is left, and the clock report passes. Its second
