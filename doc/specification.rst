@@ -339,13 +339,12 @@ stores -32 as -31, only -31 to 31 reach it from the stream, and the weighted
 values lie within -23 to 23. The bounds on the branch metric therefore still
 hold.
 
-The engine weights each a-priori word as it arrives from memory, on all nine
-of its values, ahead of both the held word and the lane select. The symbol
-window of the canceller, the single registered a-priori read point, therefore
-takes in weighted values. For each value the engine forms ``3a`` as ``a +
-2a``, adds 3 where ``a`` is negative and shifts right by two bits. The latched
-bit selects the result. The read of -32 as -31 and the zeroing of the first
-iteration and of known symbols follow, so the zeroing also gates the weight.
+The engine applies the weight at its single registered a-priori read point,
+the symbol window of the canceller. For each of the three values of the
+entering symbol it forms ``3a`` as ``a + 2a``, adds 3 where ``a`` is negative
+and shifts right by two bits. The latched bit selects the result. The read of
+-32 as -31 and the zeroing of the first iteration and of known symbols follow,
+so the zeroing also gates the weight.
 
 Memories
 --------
@@ -1008,20 +1007,18 @@ instance                            clock   content
 ``u_regs.apriori_weight``           clk     the ``CTRL`` field, read back by the register file
 ``u_regs.apr_weight``               clk     the bit latched at an accepted start, which drives
                                             the canceller for the whole radio block
-``u_trellis.u_canceller``           clk     the weight of the nine values of each a-priori word
-                                            read (``word_data``), ahead of the held word
-                                            (``word``) and of the lane select into
-                                            ``window_values``
+``u_trellis.u_canceller``           clk     the weight of the three entering values, between
+                                            the lane select of the a-priori word (``word``,
+                                            ``word_data``) and ``window_values``
 ==================================  ======  ==================================================
 
-The weight lies on the path from the a-priori read registers at the memories
-into ``word`` and ``window_values``, and stays off the path from the group
-select (``enter_group``) into ``window_values``. On the release build's first
-revision the first path had 1.02 ns of setup slack and the second missed by
-1.11 ns (runs/late_change_read.rst). The weight of nine values costs more cells
-than a weight of the three entering values after the lane select, which the
-first patch used and which failed setup by 4.16 ns on that path
-(runs/release.rst).
+The weight lies on the paths from the group select (``enter_group``) and from
+the a-priori bank select into ``window_values``. The changed logic is only
+what follows the lane select, so the late change copies about 300 cells onto
+the routed layout. A weight of all nine values of each word ahead of the lane
+select keeps the group select's path free, but changes the held word as well,
+and copied about 850 cells into the crowded region around the symbol window,
+where the routed wires came out far longer than placed (runs/late_change_repair.rst).
 
 RTL freeze
 ----------

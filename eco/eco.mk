@@ -38,9 +38,9 @@ eco-mutants: eco-tree
 
 # second revision: layout, sign-off run and own checks, from the patched copy
 # Paths count from the copy, whose build folder is $(ECO_DIR)/tree/build.
-ECO_FROM_TREE = ../../flow/results/ihp-sg13g2/aegirine_eq/$(ECO_VARIANT)
+ECO_FROM_TREE = ../../flow/results/ihp-sg13g2/aegirine_eq/$(ECO_REPAIR_VARIANT)
 ECO_SIGNOFF_JOBS ?= 6
-signoff-eco: eco-layout
+signoff-eco: eco-repair
 	status=0; \
 	mkdir -p build/logs; \
 	$(MAKE) --no-print-directory views-eco > build/logs/views_eco.log 2>&1 & \

@@ -54,56 +54,25 @@
    input  logic              word_load,
    input  logic [53:0]       word_data,
    input  logic              window_clear,
-@@ -24,6 +25,7 @@
- 
-   logic                word_clk;
-   logic                window_clk;
-+  logic [53:0]         read_word;
-   logic [53:0]         word;
-   logic [17:0]         entering;
-   logic                window_known [6];
-@@ -38,6 +40,23 @@
-   logic signed [13:0]  interference_i;
-   logic signed [13:0]  interference_q;
- 
-+  // Weight the memory word by 3/4 toward zero as it arrives
-+  // The weight is taken on all nine values of the word ahead of the word register and the lane select, so
-+  // that it stays off the path from the group select to the symbol window.
-+  always_comb begin
-+    for (int v = 0; v < 9; v++) begin
-+      logic [5:0] value;
-+      logic [7:0] tripled;
-+      value = word_data[6 * v +: 6];
-+      tripled = {value[5], value[5], value} + {value[5], value, 1'b0};
-+      tripled = tripled + {6'd0, value[5], value[5]};
-+      if (apr_weight) begin
-+        value = tripled[7:2];
-+      end
-+      read_word[6 * v +: 6] = value;
-+    end
-+  end
-+
-   // Hold the a-priori word of the entering symbols
-   eq_clock_gate u_word_gate (
-     .clk     (clk),
-@@ -47,7 +66,7 @@
-   );
- 
-   always_ff @(posedge word_clk) begin
--    word <= word_data;
-+    word <= read_word;
-   end
- 
-   // Read the entering symbol's a-priori values, from the memory for a new word
-@@ -55,7 +74,7 @@
+@@ -54,11 +55,18 @@
+   always_comb begin
      for (int i = 0; i < 3; i++) begin
        logic [5:0] lane;
++      logic [7:0] tripled;
        if (word_load) begin
--        lane = word_data[18 * enter_group + 6 * i +: 6];
-+        lane = read_word[18 * enter_group + 6 * i +: 6];
+         lane = word_data[18 * enter_group + 6 * i +: 6];
        end else begin
          lane = word[18 * enter_group + 6 * i +: 6];
        end
++      // Weight by 3/4 toward zero: 3a, plus 3 where negative, shifted right by two
++      tripled = {lane[5], lane[5], lane} + {lane[5], lane, 1'b0};
++      tripled = tripled + {6'd0, lane[5], lane[5]};
++      if (apr_weight) begin
++        lane = tripled[7:2];
++      end
+       // Read -32 as -31, and zero for known symbols and the first iteration
+       if (lane == 6'b100000) begin
+         lane = 6'b100001;
 --- a/rtl/eq_regs.sv
 +++ b/rtl/eq_regs.sv
 @@ -18,6 +18,7 @@

@@ -135,6 +135,13 @@ export CLOSURE_PORT_BUFFER = sg13g2_buf_4
 export CLOSURE_SLEW_BUFFER = sg13g2_buf_4
 export CLOSURE_SLEW_NEAR = 0.9
 
+# The same stage repairs the late change's layout (make eco-repair) with the clock edits off, since the
+# change keeps the first revision's tree, and with setup repair held to the cells listed as added in the
+# change's report. On the first revision setup repair is left out.
+export CLOSURE_CLOCK_EDITS = 1
+export CLOSURE_PATCH_CHANGES =
+export CLOSURE_PATCH_SETUP_PASSES = 20
+
 # Late change on the routed layout
 # An input port that the change reads for the first time gets the same buffer as the closure's ports.
 export ECO_PORT_BUFFER = sg13g2_buf_4

@@ -5,12 +5,13 @@ name = "aegirine_eq_eco"
 design = "design.json"
 patience = 3
 
-# Layout from the late change on the first revision's final layout (make eco-layout), with the patched RTL
-# synthesized as its reference. Paths count from the patched copy, where this file is run.
+# Layout from the late change on the first revision's final layout (make eco-layout), repaired on its extracted
+# parasitics (make eco-repair), with the patched RTL synthesized as its reference. Paths count from the patched
+# copy, where this file is run.
 [files]
 synth = "../../flow/results/ihp-sg13g2/aegirine_eq/eco_synth/1_2_yosys.v"
-odb = "../../flow/results/ihp-sg13g2/aegirine_eq/eco/6_final.odb"
-gds = "../../flow/results/ihp-sg13g2/aegirine_eq/eco/6_final.gds"
+odb = "../../flow/results/ihp-sg13g2/aegirine_eq/eco_repair/6_final.odb"
+gds = "../../flow/results/ihp-sg13g2/aegirine_eq/eco_repair/6_final.gds"
 
 # The change keeps the clock tree, the pins and the outline. Placement is held by the goal on cells_moved
 # rather than by keep, because the cells swept from the old cones count as removed there, and their names

@@ -8,7 +8,7 @@ proc progress {text} {
 
 # Load the routed layout with both corners
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CLOSURE_BASE)/6_final.odb
+read_db $::env(CLOSURE_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -61,6 +61,19 @@ report_state before
 # Take the fill out
 remove_fillers
 
+# Hold the names of the layout's diodes
+# repair_antennas names its diodes ANTENNA_0 and up in every session, and stops with a segmentation fault
+# where a diode of the layout already holds such a name, as it did on the second revision, whose diodes come
+# from two sessions. They are renamed ahead of any routing, since the detailed router loses a pin's access
+# points when its cell is renamed between two of its runs (DRT-1231 on run 20).
+set held_diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+    lappend held_diodes $inst [$inst getName]
+    $inst rename "held_[$inst getName]"
+  }
+}
+
 # Note each cell's master and place, and each net's pins
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -86,118 +99,7 @@ progress "incremental global routing started"
 repair_antennas -ratio_margin $::env(CLOSURE_ANTENNA_MARGIN)
 progress "antennas of the routed nets repaired"
 
-# Shorten balance chains in front of late sinks
-# The tree stage sized its balance chains on placement parasitics, and on run 20's extracted wires some of
-# the branches that they delay arrived up to 0.45 ns after the register mean at the slow corner, beyond
-# the insertion and skew limits. Where the latest sink behind a chain is more than CLOSURE_CLOCK_LATE
-# after the earliest sink of the tree, or later than CLOSURE_CLOCK_INSERTION, buffers are taken out of the
-# chain, its middle first and its last one after them, until it is not. The first buffer stays, so that the
-# leaf driver keeps its load. No sink behind the chain may come earlier than the register mean less
-# CLOSURE_CLOCK_EARLY. Chains of two count too: on the release build the latest register sat behind one.
-proc pin_arrival {iterm} {
-  set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-  return [expr {[string is double -strict $arrival] ? $arrival : ""}]
-}
-proc sink_arrivals {net} {
-  set arrivals {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set mterm [[$iterm getMTerm] getName]
-      if {[$master isBlock] || $mterm eq "CLK" && [$master getName] ne "sg13g2_slgcp_1"} {
-        set arrival [pin_arrival $iterm]
-        if {$arrival ne ""} { lappend arrivals $arrival [expr {[$master isBlock] ? "macro" : "register"}] }
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-      }
-    }
-  }
-  return $arrivals
-}
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-}
-proc is_balance {inst} {
-  return [expr {[string match clock_balance* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-set register_arrivals {}
-set all_arrivals {}
-foreach {arrival kind} [sink_arrivals [[$block findBTerm clk] getNet]] {
-  lappend all_arrivals $arrival
-  if {$kind eq "register"} { lappend register_arrivals $arrival }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set late_limit [expr {min([tcl::mathfunc::min {*}$all_arrivals] + $::env(CLOSURE_CLOCK_LATE), $::env(CLOSURE_CLOCK_INSERTION))}]
-set early_limit [expr {$register_mean - $::env(CLOSURE_CLOCK_EARLY)}]
-puts [format "Closure ECO: clock sinks from %.3f to %.3f ns, register mean %.3f ns; chains shortened above %.3f ns, down to %.3f ns" \
-  [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] $register_mean $late_limit $early_limit]
-set chain_heads {}
-foreach inst [$block getInsts] {
-  if {![is_balance $inst]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [is_balance [$driver getInst]]} continue
-  lappend chain_heads $inst
-}
-set chains_trimmed 0
-set balance_removed 0
-foreach inst $chain_heads {
-  set chain [list $inst]
-  while 1 {
-    set load [single_load [[[lindex $chain end] findITerm X] getNet]]
-    if {$load eq "" || ![is_balance [$load getInst]]} break
-    lappend chain [$load getInst]
-  }
-  if {[llength $chain] < 2} continue
-  set arrivals [dict keys [sink_arrivals [[[lindex $chain end] findITerm X] getNet]]]
-  if {![llength $arrivals]} continue
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set removed {}
-  set saved 0.0
-  foreach middle [lrange $chain 1 end] {
-    if {$latest - $saved <= $late_limit} break
-    set delay [expr {[pin_arrival [$middle findITerm X]] - [pin_arrival [$middle findITerm A]]}]
-    if {$earliest - $saved - $delay < $early_limit} break
-    lappend removed $middle
-    set saved [expr {$saved + $delay}]
-  }
-  if {![llength $removed]} continue
-  foreach middle $removed {
-    set input_net [[$middle findITerm A] getNet]
-    set output_net [[$middle findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbInst_destroy $middle
-    odb::dbNet_destroy $output_net
-  }
-  incr chains_trimmed
-  incr balance_removed [llength $removed]
-  puts [format "Closure ECO: chain of %d from %s shortened by %d buffers, %.3f ns, its sinks from %.3f to %.3f ns before" \
-    [llength $chain] [$inst getName] [llength $removed] $saved $earliest $latest]
-}
-progress "$chains_trimmed balance chains shortened by $balance_removed buffers"
-
-# Split clock leaves whose far sinks see a slow edge
-# Sign-off holds clock pins to 150 ps at the typical corner, and on run 20 the slow corner read 1.39 times
-# the typical slew at the worst pin, so pins over CLOSURE_CLOCK_SLEW at the slow corner are taken. A leaf
-# whose sinks are all far from its buffer gets the buffer moved to their middle. Otherwise the far sinks,
-# those beyond CLOSURE_CLOCK_FAR and beyond half the farthest sink's distance, get a copy of the leaf
-# buffer beside them, fed from the same net as the leaf buffer. Both keep the number of stages, so the far
-# sinks' latency changes by little (a buffer added in series cost a port register 0.14 ns, run 23).
+# Find the middle of a set of pins
 proc middle {pins} {
   set x 0.0
   set y 0.0
@@ -208,60 +110,12 @@ proc middle {pins} {
   }
   return [list [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]]
 }
-set slow_clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $::env(CLOSURE_CLOCK_SLEW)} {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set clock_far [expr {$::env(CLOSURE_CLOCK_FAR) * $dbu}]
-set clock_moved 0
-set clock_copies 0
-dict for {net_name pins} $slow_clock_pins {
-  set net [get_nets $net_name]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  set driver_inst [sta::sta_to_db_inst [$driver instance]]
-  set driver_master [[$driver_inst getMaster] getName]
-  set driver_place [middle [list $driver]]
-  set sinks [get_pins -of_objects $net -filter "direction == input"]
-  set distances {}
-  foreach pin $sinks {
-    lassign [middle [list $pin]] x y
-    lappend distances [expr {abs($x - [lindex $driver_place 0]) + abs($y - [lindex $driver_place 1])}]
-  }
-  set far_limit [expr {max($clock_far, [tcl::mathfunc::max {*}$distances] / 2.0)}]
-  set far {}
-  foreach pin $sinks distance $distances {
-    if {$distance > $far_limit} { lappend far $pin }
-  }
-  if {![llength $far] || ![string match sg13g2_buf_* $driver_master]} {
-    puts "Closure ECO: clock net $net_name has [llength $pins] slow pins, [llength $far] far sinks and a $driver_master driver, left as it is"
-    continue
-  }
-  lassign [middle $far] x y
-  if {[llength $far] == [llength $sinks]} {
-    $driver_inst setLocation $x $y
-    incr clock_moved
-    puts "Closure ECO: clock buffer [$driver_inst getName] moved to the middle of its [llength $far] sinks"
-    continue
-  }
-  set copy [odb::dbInst_create $block [$driver_inst getMaster] "clock_copy_$clock_copies"]
-  set copy_net [odb::dbNet_create $block "clock_copy_${clock_copies}_net"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  foreach pin $far {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  incr clock_copies
-  puts "Closure ECO: [llength $far] far sinks of clock net $net_name given a copy of [$driver_inst getName]"
-}
-progress "[dict size $slow_clock_pins] clock nets with slow pins, $clock_moved leaf buffers moved, $clock_copies copied"
 
+# Shorten late balance chains and split slow clock leaves
+# The second revision keeps the first revision's tree, so it runs with CLOSURE_CLOCK_EDITS off.
+if {$::env(CLOSURE_CLOCK_EDITS)} {
+  source $::env(FLOW_DIR)/scripts/closure_clock.tcl
+}
 
 # Buffer every switching port that meets logic directly
 # Setup repair takes out port buffers on short port nets, and sign-off wants a buffer at each port that
@@ -392,6 +246,51 @@ dict for {net_name net} $slew_nets {
 }
 progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
 
+# Repair setup on the late change's own cells
+# Every net that no added cell touches is held, and so is every cell of the first revision that drives only
+# held nets, so that the repair keeps to the patch and within the late change's limit on moved cells. Buffer
+# removal stays off, as in the late change's own repair.
+if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
+  set patch_cells {}
+  set channel [open $::env(CLOSURE_PATCH_CHANGES)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^added (\S+) } $line -> name]} { dict set patch_cells $name 1 }
+  }
+  close $channel
+  set free_nets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $patch_cells [$inst getName]] && [dict exists $cells_before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set free_nets [$net getName] 1 }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set drives_free 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} { set drives_free 1 }
+    }
+    if {!$drives_free} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  progress "[dict size $patch_cells] cells of the patch, [dict size $free_nets] nets free for setup repair"
+  repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -max_passes $::env(CLOSURE_PATCH_SETUP_PASSES) -verbose
+  foreach inst $held_cells { $inst setDoNotTouch 0 }
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  progress "setup of the patch repaired, setup [worst_slack max slow] ns"
+}
+
 # Repair hold at both corners without losing setup
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -setup_margin 0.0 -verbose
 progress "hold repaired, setup [worst_slack max slow] ns"
@@ -500,6 +399,19 @@ for {set round 1} {$round <= $::env(CLOSURE_ANTENNA_ROUNDS)} {incr round} {
   progress "antenna round $round routed"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_closure_antennas.log
+
+# Name the new diodes by the variant and give the held ones their names back
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+    incr diode_count
+    $inst rename "$::env(FLOW_VARIANT)_diode_$diode_count"
+  }
+}
+foreach {inst name} $held_diodes {
+  $inst rename $name
+}
+progress "$diode_count diodes added"
 
 # Fill and connect the supplies
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]

@@ -298,6 +298,9 @@ foreach net [$old_block getNets] {
   set signature [net_signature $net]
   lappend old_shapes([net_shape $net]) [$net getName]
   set old_names([$net getName]) $signature
+  if {!$::net_fresh($net)} {
+    lappend old_values($signature) [$net getName]
+  }
 }
 set old_endpoints [endpoints $old_block]
 progress "simulated [array size net_value] nets on [expr {64 * $words}] random patterns"
@@ -473,9 +476,10 @@ proc is_active {value} {
 }
 
 # Find or build the layout net for a net of the new netlist
-# A net of the first revision with the same cone, or with the same name from the RTL and the same value, is
-# taken from the layout, the copy nearest the anchor. The rest of the cone is copied cell by cell from the
-# new netlist.
+# A net of the first revision with the same cone, or with the same name from the RTL and the same value, or
+# else with the same value alone, is taken from the layout, the copy nearest the anchor. The rest of the cone
+# is copied cell by cell from the new netlist. Matching by value finds the nets that synthesis built with
+# other cells, such as the lane select ahead of the weight (307 copied cells instead of 431).
 proc layout_net {net} {
   if {[info exists ::layout_nets($net)]} {
     return $::layout_nets($net)
@@ -514,6 +518,8 @@ proc layout_net {net} {
   } elseif {![string match {_*_} [$net getName]] && [info exists ::old_names([$net getName])]
             && $::old_names([$net getName]) == $signature && [is_active $signature]} {
     set candidates [list [$net getName]]
+  } elseif {[info exists ::old_values($signature)] && [is_active $signature]} {
+    set candidates $::old_values($signature)
   }
   if {!$::net_fresh($net) && [llength $candidates]} {
     set best "NULL"
@@ -1117,7 +1123,8 @@ detailed_route {*}$route_args
 progress "detailed routing done"
 
 # Keep the routed layout
-# Antenna repair runs in a session of its own, since the global router of this one still holds the cells
-# that the sweep removed (repair_antennas stopped here with a segmentation fault).
+# Antenna repair and fill follow in the repair stage (make eco-repair), in a session of its own, since the
+# global router of this one still holds the cells that the sweep removed (repair_antennas stopped here with
+# a segmentation fault).
 write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
 progress "routed layout written to $::env(RESULTS_DIR)/5_2_eco_route.odb"
