@@ -29,23 +29,29 @@ eco-layout: eco-synth
 
 # repair, antennas and fill on sign-off's extracted parasitics, as the closure ECO does for the first revision
 # The first revision's clock tree stays as it is, and setup repair is held to the cells that the late change
-# added. Sign-off extracts the routed change through a copy of the second revision's configuration that reads
-# it, run from the patched copy, where the configuration's paths count from. Extraction needs no GDS.
-ECO_REPAIR_INPUT := build/signoff/eco_repair_in
-eco-repair: eco-layout
-	mkdir -p $(dir $(ECO_TREE)/$(ECO_REPAIR_INPUT))
-	sed -e 's|^name = "aegirine_eq_eco"$$|name = "aegirine_eq_eco-layout"|' \
-	  -e '/^odb = /s|/$(ECO_REPAIR_VARIANT)/6_final.odb|/$(ECO_VARIANT)/5_2_eco_route.odb|' \
-	  -e '/^gds = /s|/$(ECO_REPAIR_VARIANT)/|/$(ECO_VARIANT)/|' \
-	  $(ECO_TREE)/$(ECO_CONFIG) > $(ECO_TREE)/$(ECO_REPAIR_INPUT).toml
-	grep -A3 '^\[files\]' $(ECO_TREE)/$(ECO_REPAIR_INPUT).toml
-	cd $(ECO_TREE) && signoff run $(ECO_REPAIR_INPUT).toml --only parasitics --out $(ECO_REPAIR_INPUT) -j $(ECO_LAYOUT_THREADS)
-	mkdir -p $(ECO_FINAL)
-	$(ORFS) FLOW_VARIANT=$(ECO_REPAIR_VARIANT) NUM_CORES=$(ECO_LAYOUT_THREADS) run \
-	  CLOSURE_START=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_route.odb \
-	  CLOSURE_PARASITICS=$(CURDIR)/$(ECO_TREE)/$(ECO_REPAIR_INPUT)/parasitics \
+# added. Each pass has sign-off extract the layout that it starts from, through a copy of the second
+# revision's configuration that reads it, run from the patched copy. Extraction needs no GDS. A second pass
+# repairs the nets that the first one made, which the router took longer than their placement estimate
+# (14 slew misses after one pass, none after two, runs/late_change_repair.rst).
+ECO_REPAIR_FIRST := eco_repair_first
+
+# one repair pass: variant, layout to start from
+define eco_repair_pass
+	mkdir -p $(ECO_TREE)/build/signoff $(ECO_PLATFORM_RESULTS)/$(1)
+	sed -e 's|^name = "aegirine_eq_eco"$$|name = "aegirine_eq_eco-$(1)"|' -e 's|^odb = .*|odb = "$(CURDIR)/$(2)"|' \
+	  $(ECO_TREE)/$(ECO_CONFIG) > $(ECO_TREE)/build/signoff/$(1)_in.toml
+	grep -A3 '^\[files\]' $(ECO_TREE)/build/signoff/$(1)_in.toml
+	cd $(ECO_TREE) && signoff run build/signoff/$(1)_in.toml --only parasitics --out build/signoff/$(1)_in \
+	  -j $(ECO_LAYOUT_THREADS)
+	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_LAYOUT_THREADS) run \
+	  CLOSURE_START=$(CURDIR)/$(2) CLOSURE_PARASITICS=$(CURDIR)/$(ECO_TREE)/build/signoff/$(1)_in/parasitics \
 	  CLOSURE_CLOCK_EDITS=0 CLOSURE_PATCH_CHANGES=$(CURDIR)/$(ECO_REPORTS)/eco_changes.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/closure_eco.tcl RUN_LOG_NAME_STEM=6_0_closure
+endef
+
+eco-repair: eco-layout
+	$(call eco_repair_pass,$(ECO_REPAIR_FIRST),$(ECO_RESULTS)/5_2_eco_route.odb)
+	$(call eco_repair_pass,$(ECO_REPAIR_VARIANT),$(ECO_PLATFORM_RESULTS)/$(ECO_REPAIR_FIRST)/6_1_fill.odb)
 	cp $(ECO_START)/6_final.sdc $(ECO_FINAL)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_REPAIR_VARIANT) NUM_CORES=$(ECO_LAYOUT_THREADS) do-6_report do-gds
 	cp $(ECO_FINAL)/6_1_fill.sdc $(ECO_FINAL)/6_final.sdc

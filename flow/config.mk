@@ -118,7 +118,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # limit after repair or comes within 0.1 ns of it. Balance chains lose buffers where their sinks are more
 # than 0.52 ns after the earliest sink or later than 2.92 ns at the slow corner, which leaves 0.08 ns below
 # the skew and insertion limits for the difference between the flow's parasitics and the ones that it
-# reads here.
+# reads here. Setup repair on the extracted parasitics takes as many passes per endpoint as after global
+# routing.
 export CLOSURE_SLEW_MARGIN = 20
 export CLOSURE_CAP_MARGIN = 20
 export CLOSURE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
@@ -126,6 +127,7 @@ export CLOSURE_DELAY_ROOM = 1.0
 export CLOSURE_ANTENNA_ROUNDS = 3
 export CLOSURE_ANTENNA_MARGIN = 10
 export CLOSURE_SETUP_LOSS = 0.2
+export CLOSURE_SETUP_PASSES = $(SETUP_REPAIR_PASSES)
 export CLOSURE_CLOCK_SLEW = 0.18
 export CLOSURE_CLOCK_FAR = 100
 export CLOSURE_CLOCK_LATE = 0.52
@@ -137,8 +139,11 @@ export CLOSURE_SLEW_NEAR = 0.9
 
 # The same stage repairs the late change's layout (make eco-repair) with the clock edits off, since the
 # change keeps the first revision's tree, and with setup repair held to the cells listed as added in the
-# change's report. On the first revision setup repair is left out.
+# change's report in place of the first revision's setup repair. A second pass on sign-off's extraction of
+# the closure's result runs with both the clock edits and setup repair off, and repairs the slew misses of
+# nets that the router detoured.
 export CLOSURE_CLOCK_EDITS = 1
+export CLOSURE_SETUP_REPAIR = 1
 export CLOSURE_PATCH_CHANGES =
 export CLOSURE_PATCH_SETUP_PASSES = 20
 

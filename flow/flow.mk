@@ -45,13 +45,20 @@ route:
 final:
 	$(ORFS) finish
 
-# Closure ECO on the final layout, written as the closure variant with its own 6_final views
-# Sign-off extracts the base layout first, and the ECO repairs on those parasitics at the slow and fast
-# corners.
+# Closure ECO on the final layout, in two passes, the second written as the closure variant with its own
+# 6_final views
+# Sign-off extracts the base layout first, and the first pass repairs on those parasitics at the slow and
+# fast corners, setup included, and edits the clock tree. Sign-off then extracts the first pass's result,
+# and the second pass repairs slew and hold on it, with setup repair and the clock edits off. It takes the
+# slew misses of the nets that the first pass made and the router detoured (run 37 left two pins over the
+# limit, which the second pass cleared, runs/closure_setup_repair.rst).
 CLOSURE_VARIANT := closure
+CLOSURE_FIRST := closure_first
 CLOSURE_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aegirine_eq/$(CLOSURE_VARIANT)
+CLOSURE_FIRST_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/aegirine_eq/$(CLOSURE_FIRST)
 CLOSURE_INPUT := build/signoff/eco_in
 CLOSURE_SPEF := $(CLOSURE_INPUT)/parasitics/slow_1p08V_125C.spef $(CLOSURE_INPUT)/parasitics/fast_1p32V_m40C.spef
+CLOSURE_SECOND_INPUT := build/signoff/closure_second_in
 
 # The base layout is extracted through a copy of the design's configuration that reads the base.
 CLOSURE_INPUT_CONFIG := $(CLOSURE_INPUT).toml
@@ -64,9 +71,16 @@ $(CLOSURE_SPEF) &: $(FLOW_RESULTS)/6_final.odb
 	ls -l $(CLOSURE_SPEF)
 
 closure: $(CLOSURE_SPEF)
-	mkdir -p $(CLOSURE_RESULTS)
-	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) CLOSURE_START=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
+	mkdir -p $(CLOSURE_FIRST_RESULTS) $(CLOSURE_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(CLOSURE_FIRST) CLOSURE_START=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
 	  CLOSURE_PARASITICS=$(CURDIR)/$(CLOSURE_INPUT)/parasitics \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/closure_eco.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	sed -e '1a name = "aegirine_eq-$(CLOSURE_FIRST)"' \
+	  -e 's|^odb = .*|odb = "$(CLOSURE_FIRST_RESULTS)/6_1_fill.odb"|' $(CONFIG) > $(CLOSURE_SECOND_INPUT).toml
+	grep -A3 '^\[files\]' $(CLOSURE_SECOND_INPUT).toml
+	signoff run $(CLOSURE_SECOND_INPUT).toml --only parasitics --out $(CLOSURE_SECOND_INPUT) -j $(FLOW_THREADS)
+	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) CLOSURE_START=$(CURDIR)/$(CLOSURE_FIRST_RESULTS)/6_1_fill.odb \
+	  CLOSURE_PARASITICS=$(CURDIR)/$(CLOSURE_SECOND_INPUT)/parasitics CLOSURE_CLOCK_EDITS=0 CLOSURE_SETUP_REPAIR=0 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/closure_eco.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(CLOSURE_VARIANT) do-6_report do-gds

@@ -46,6 +46,11 @@ run  RTL                     density  stage reached                     WNS (ns)
 34   late change on 33       0.60     GDS, sign-off run (0e0dcad)       -18.9 [6]  -951.1 [6]   -0.04 [6]  \-        0    1.217        Release builds
 35   late change on 30       0.60     detailed route, four trials [14]  \-         \-           \-         \-        35   \-           Late change: weight at the word read
 36   late change on 30       0.60     GDS, partial sign-off [15]        -13.5 [6]  -754.6 [6]   -0.05 [6]  \-        0    \-           Late change: weight at the word read
+37   frozen (121e604) [8]    0.60     closure ECO on 33's base [16]     -1.75 [6]  -285.5 [6]   0.03 [6]   \-        0    \-           Closure ECO with setup repair
+38   late change on 33       0.60     repair, detailed route, stopped   -2.32 [3]  \-           0.09 [3]   \-        0    \-           Late change: repair on the routed parasitics
+39   late change on 33       0.60     repair, GDS, partial sign-off     -1.97 [6]  -315.2 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
+40   late change on 39       0.60     second repair, partial sign-off   -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
+41   frozen (121e604) [8]    0.60     second closure pass on 37 [16]    -1.74 [6]  -285.2 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -82,6 +87,10 @@ column gives the best trial's violations after 30 rounds of detailed routing. No
 
 [15] bins taken round each ring and repair cells left in place, on the first revision of run 30, judged by
 sign-off's slack, electrical, routing and frozen checks alone.
+
+[16] the closure ECO with a setup repair on sign-off's parasitics (run 37 on the base of run 33, run 41 a
+second pass on run 37), judged by sign-off's slack, electrical, routing and antenna checks and the clock
+report alone.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

@@ -120,7 +120,8 @@ if {$::env(CLOSURE_CLOCK_EDITS)} {
 # Buffer every switching port that meets logic directly
 # Setup repair takes out port buffers on short port nets, and sign-off wants a buffer at each port that
 # switches. A hold delay cell serves as one, a port held constant by case analysis needs none, and antenna
-# diodes stay on the port's own net.
+# diodes stay on the port's own net. Buffers are named by the flow variant, since a second pass of the stage
+# runs on the first one's result.
 proc is_diode {iterm} {
   return [string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]
 }
@@ -143,7 +144,7 @@ foreach bterm [$block getBTerms] {
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { set logic 1 }
   }
   if {$logic != 1} continue
-  set name "port_buffer_$port_count"
+  set name "$::env(FLOW_VARIANT)_port_buffer_$port_count"
   set buffer [odb::dbInst_create $block $port_master $name]
   set inner [odb::dbNet_create $block "${name}_net"]
   if {[$bterm getIoType] eq "INPUT"} {
@@ -246,6 +247,28 @@ dict for {net_name net} $slew_nets {
 }
 progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
 
+# Repair setup on the extracted parasitics
+# The clock tree cells are held, and no buffer is taken out, so that the port and slew buffers above stay.
+# Nets that the repair changes are judged on the placement estimate until sign-off extracts them. It runs on
+# the first revision only. A second pass on sign-off's extraction of this stage's result turns it off.
+if {$::env(CLOSURE_PATCH_CHANGES) eq "" && $::env(CLOSURE_SETUP_REPAIR)} {
+  set clock_cells {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend clock_cells [sta::find_instance [$inst getName]]
+        break
+      }
+    }
+  }
+  set_dont_touch $clock_cells
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_passes $::env(CLOSURE_SETUP_PASSES) -skip_buffer_removal -verbose
+  unset_dont_touch $clock_cells
+  progress "setup repaired with [llength $clock_cells] clock cells held, setup [worst_slack max slow] ns,\
+    [llength [failing_ends max]] endpoints miss"
+}
+
 # Repair setup on the late change's own cells
 # Every net that no added cell touches is held, and so is every cell of the first revision that drives only
 # held nets, so that the repair keeps to the patch and within the late change's limit on moved cells. Buffer
@@ -292,6 +315,7 @@ if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
 }
 
 # Repair hold at both corners without losing setup
+set setup_before_hold [expr {min([worst_slack max slow], [worst_slack max fast])}]
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -setup_margin 0.0 -verbose
 progress "hold repaired, setup [worst_slack max slow] ns"
 
@@ -318,14 +342,15 @@ for {set round 1} {$round <= 3} {incr round} {
 
 report_state "after repair"
 
-# Stop on a loss of setup in repair
-# Repair to the slew limits can cost the worst path some delay, 0.11 ns on the release build of commit
-# f9464b7, where the worst path was no longer the loop. A loss beyond CLOSURE_SETUP_LOSS stops the stage.
+# Stop on a loss of setup in hold repair
+# Repair to the slew limits can cost the worst path some delay (0.11 ns on the release build of commit
+# f9464b7), which setup repair then works on, so the figure ahead of hold repair is the reference. A loss
+# beyond CLOSURE_SETUP_LOSS from it stops the stage.
 set setup_after [expr {min([worst_slack max slow], [worst_slack max fast])}]
-if {$setup_after < $setup_edited - $::env(CLOSURE_SETUP_LOSS)} {
-  error "Closure ECO: setup fell from $setup_edited to $setup_after ns in repair"
+if {$setup_after < $setup_before_hold - $::env(CLOSURE_SETUP_LOSS)} {
+  error "Closure ECO: setup fell from $setup_before_hold to $setup_after ns in hold repair"
 }
-progress "setup $setup_edited ns before repair, $setup_after ns after it"
+progress "setup $setup_edited ns before repair, $setup_before_hold ns before hold repair, $setup_after ns after it"
 
 # Legalize only the new, resized and moved cells
 # Every other cell is locked during legalization, so that its wiring stays valid.

@@ -1,0 +1,89 @@
+Closure ECO with setup repair
+=============================
+
+The closure ECO repairs hold, slew and capacitance on sign-off's parasitics, but no setup. On the build of
+commit 0e0dcad the first revision missed setup by 1.87 ns at the slow corner with 296 endpoints, about 100
+of them outside the add-compare-select loop (the canceller's symbol window at -0.38 ns, the a-priori
+address, branch metric and soft output). Run 37 tried a setup repair in the closure stage on the same base
+layout and parasitics.
+
+Change in the trial
+-------------------
+
+After the slew buffers and before hold repair, ``repair_timing -setup`` ran on the extracted parasitics for
+five passes (the flow's bound after global routing), with every driver of a clock net held with
+dont_touch and buffer removal off, so that the tree and the port and slew buffers stayed. Hold repair, the
+setup-loss check, legalization and routing followed as before. The stage ran with eight threads.
+
+Result
+------
+
+::
+
+   [INFO RSZ-0094] Found 460 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 343 buffers.
+   [INFO RSZ-0051] Resized 339 instances: 339 up, 0 up match, 0 down, 0 VT
+   Closure ECO: setup -1.757 ns before repair, -1.605 ns after setup repair, -1.605 ns after hold repair (323 s)
+   fail setup/func/slow_1p08V_125C: -1.7492 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 256 of 10955 endpoints miss, by 285.5 ns in all
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _243309_/B1 1.352 ns (at most 1), rebuffer48644/X 1.341 ns (at most 1)
+
+=============================================  ======================  ======================
+figure (sign-off, slow corner, func)           closure of 0e0dcad      with setup repair
+=============================================  ======================  ======================
+setup slack                                    -1.871 ns               -1.749 ns
+failing endpoints                              296                     256
+endpoints in the loop, their total             196, -256.2 ns          197, -261.1 ns
+endpoints outside the loop and its metrics     45, worst -0.455 ns     4, worst -0.230 ns
+canceller's worst endpoint                     -0.378 ns               +0.052 ns
+hold slack, fast corner                        +0.030 ns               +0.031 ns
+slew misses                                    0                       2 pins on one net
+routing                                        pass                    pass
+cells added, resized                           79, 39                  424, 288
+nets rerouted                                  305                     2,323
+=============================================  ======================  ======================
+
+The repair clears almost every endpoint outside the loop, but not the loop, whose worst endpoint moved
+from ``previous_rotate[44]`` to ``previous_rotate[20]``. The flow's own figure after repair (-1.605 ns)
+was 0.14 ns better than sign-off's, because the nets that the repair changed are judged on the placement
+estimate until they are routed.
+
+The slew miss is the repair's: it put a ``sg13g2_buf_1`` in front of a far load of
+``u_interleave.returned_valid``, a net that the router had taken 1,072 um where its pins span 250 um. The
+new net was routed over 1,028 um again, where the estimate saw a short one. The loop itself needs more
+than repair (runs/loop_timing.rst).
+
+Second pass
+-----------
+
+Run 41 ran the closure stage again on run 37, with sign-off's extraction of run 37, the clock edits and
+setup repair off. It resized 10 cells (``rebuffer48644`` to ``sg13g2_buf_2`` among them), added 7 (four
+delay cells and three buffers), rerouted 49 nets and added no diode, in 585 s::
+
+   Closure ECO: before: 0 hold and 424 setup endpoints miss; 2 slew, 0 capacitance, 3 fanout misses
+   PASS  electrical   19 of 19 items passed, 157 s
+   fail setup/func/slow_1p08V_125C: -1.7435 ns ... 256 of 10955 endpoints miss, by 285.2 ns in all
+
+===========================================  ==================  ==================
+figure (sign-off, slow corner unless noted)  run 37, one pass    run 41, two passes
+===========================================  ==================  ==================
+setup slack, failing endpoints               -1.749 ns, 256      -1.744 ns, 256
+hold slack, fast corner                      +0.031 ns           +0.051 ns
+slew misses                                  2 pins              0
+routing, antennas                            pass, not run       pass, pass
+clock skew, insertion, SRAM lead             0.526, 2.766,       0.520, 2.760,
+(make check-clocks)                          0.269 ns            0.268 ns
+===========================================  ==================  ==================
+
+``make closure`` now runs both passes: the first with setup repair and the clock edits as the variant
+``closure_first``, the second as ``closure``, whose layout is the first revision's final layout. The
+setup repair holds every driver of a clock net with dont_touch, keeps buffer removal off and takes the
+flow's five passes per endpoint. The check that stops the stage on a loss of setup now measures hold
+repair's loss from the figure ahead of it, since setup repair works on any loss of the slew repair.
+
+Not checked
+-----------
+
+Only sign-off's slack, electrical, routing and (on run 41) antenna checks and the clock report ran. DRC,
+LVS, equivalence and IR drop were not run on the trials. Runs 37 and 41 were run stage by stage with the
+same settings as the two-pass target, which was first run afterwards. Other OpenROAD jobs shared the
+machine during the trials, so their run times are not comparable.

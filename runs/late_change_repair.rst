@@ -1,0 +1,145 @@
+Late change: repair on the routed parasitics
+============================================
+
+The second revision of the build of commit 0e0dcad missed setup by 18.86 ns, with 742 slew and 30
+capacitance misses, although the late change's own repair had seen -0.55 ns on placement parasitics. The
+routed wires of the patch were far longer than placed. ``eco_cell_351`` (``sg13g2_o21ai_1``), for one,
+drove 414 fF on a net whose pins span 171 um, and the incremental global routing of the change had ended
+with congestion::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   ECO: 1642 nets routed globally (504 s)
+
+The change copied 951 cells and added 380 repair cells, and spread them over 20 um bins around the symbol
+window, where the first revision is already dense. Runs 38 to 40 changed three things, on the first
+revision of the build of commit 0e0dcad.
+
+Changes
+-------
+
+- Repair after routing. ``make eco-repair`` has sign-off extract the routed change, then runs the closure
+  ECO's script on it with sign-off's parasitics, with the clock edits off (``CLOSURE_CLOCK_EDITS=0``) and
+  setup repair held to the cells that the change's report lists as added. The script repairs slew,
+  capacitance and hold, buffers the nets over the slew limit at their drivers, repairs antennas, fills and
+  routes the touched nets. It replaces the change's own antenna and fill session, whose second routing of
+  the clock trunk had made the skew fail on the build of commit 0e0dcad. The closure's clock edits moved to
+  ``closure_clock.tcl``, which the first revision still runs.
+- Nets taken by value. The change takes a net of the first revision whose simulated value matches a net of
+  the new netlist (on 2,048 random patterns, where the value is neither nearly always 0 nor nearly always
+  1), as it already did for a matching cone or name. The patched layout is simulated against the new
+  netlist before routing, and sign-off's equivalence check proves the result.
+- Weight after the lane select. The patch goes back to the first patch's weight of the three entering
+  values, after the lane select. The function is the same value for value. With nets taken by value, only
+  the logic after the lane select is copied.
+
+The first try of the repair stage stopped in the antenna repair after its detailed routing::
+
+   [INFO GRT-0012] Found 15 antenna violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+    3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...
+
+The second revision holds diodes named ``ANTENNA_*`` from the first revision, with gaps where the change
+swept some, and the change's own antenna session had met the same fault before it renamed them. The
+closure script now renames the layout's diodes for the session, names its new ones after the flow
+variant and gives the old ones their names back. Its setup repair keeps buffer removal off, as the
+change's own repair does.
+
+Trials
+------
+
+Run 38 repaired the routed second revision of the build of commit 0e0dcad (the weight of nine values,
+copied cells spread over bins). The flow's timing on sign-off's parasitics went from -19.77 ns to
+-2.32 ns, with 1,334 cells of the patch and 418 cells legalized. Detailed routing of the 802 touched nets
+reached no violation after 881 s, but the antenna round then stopped::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+Run 39 laid out the weight after the lane select on the same first revision and repaired it (flow of
+commit 023485e, six threads). The change's own antenna session of the previous flow ran first on the
+same routed change, and was stopped when its rounds stalled at 800, 461, 463, 214, 174 and 165
+violations after rerouting the clock trunk. Run 40 ran the repair stage a second time on run 39, with
+sign-off's parasitics of run 39.
+
+================================================  ========================  ==========================
+figure                                            run 34 (build 0e0dcad)    run 39
+================================================  ========================  ==========================
+endpoints whose input changed                     100                       46
+cells copied, nets taken from the layout          951, 30                   307, 85
+cells swept from the old cones                    446                       144
+repair cells at placement                         380                       121
+worst 40 um bin around new cells                  86.1%                     83.3%
+detailed routing of the change                    4 rounds to 0 violations, 4 rounds to 0 violations,
+                                                  1,363 s                   634 s
+flow's setup on sign-off's parasitics, before     \-                        -2.365 ns, 505 endpoints,
+repair                                                                      54 slew misses
+same after repair (new nets on the estimate)      \-                        -1.931 ns, 481 endpoints,
+                                                                            0 slew misses
+repair stage                                      \-                        149 cells legalized, 247
+                                                                            nets rerouted, 35 diodes,
+                                                                            1,036 s
+setup, slow corner (sign-off)                     -18.86 ns, 445 endpoints  -1.966 ns, 321 endpoints,
+                                                                            the loop
+hold (sign-off)                                   -0.041 ns, 7 endpoints    +0.046 ns
+slew and capacitance misses (sign-off)            742 and 30                14 pins on four nets, and 0
+cells moved, added, removed (sign-off)            30, 1,334, 434            18, 500, 136
+routing, antennas, frozen (sign-off)              pass                      pass
+clock skew, insertion, SRAM lead, slow corner     0.638 ns, 2.912 ns,       0.513 ns, 2.752 ns,
+(make check-clocks)                               0.317 ns                  0.277 ns, pass
+================================================  ========================  ==========================
+
+The worst path of run 39 is the add-compare-select loop, ``u_trellis.token_backward[10]`` to
+``previous_rotate[44]``, which the first revision misses by 1.87 ns. The patch's own paths now pass::
+
+   fail setup/func/slow_1p08V_125C: -1.9656 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 321 of 10961 endpoints miss, by 315.2 ns in all
+   fail slew/func/slow_1p08V_125C: 14 pins over; worst place38936/A 1.515 ns (at most 1), ANTENNA_174/A 1.514 ns (at most 1)
+
+The slew misses are on nets that the repair judged within the limit on its estimate. One of them,
+``net48466``, is a ``sg13g2_buf_1`` that the change's repair at placement put in the a-priori channel,
+driving eight loads over 344 um.
+
+Second pass
+-----------
+
+Run 40 ran the same stage again on run 39, with sign-off's extraction of run 39. The flow's timing on
+those parasitics matched sign-off's (-1.966 ns, 14 slew misses). The pass legalized 48 cells, rerouted 96
+nets, added 29 cells and no diode, in 604 s::
+
+   Closure ECO: after repair: 0 hold and 476 setup endpoints miss; 0 slew, 0 capacitance, 1 fanout misses
+   PASS  electrical   19 of 19 items passed, 215 s
+   fail setup/func/slow_1p08V_125C: -1.9652 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 315 of 10961 endpoints miss, by 309.8 ns in all
+
+=====================================  ====================  ====================
+figure (sign-off, slow corner)         run 39, one pass      run 40, two passes
+=====================================  ====================  ====================
+setup slack, failing endpoints         -1.966 ns, 321        -1.965 ns, 315
+hold slack                             +0.046 ns             +0.048 ns
+slew and capacitance misses            14 pins, 0            0, 0
+cells moved, added, removed            18, 500, 136          20, 529, 136
+nets rerouted                          1,119                 1,168
+routing, antennas, frozen              pass                  pass
+clock skew, insertion, SRAM lead       0.513, 2.752,         0.509, 2.748,
+(make check-clocks)                    0.277 ns              0.276 ns
+=====================================  ====================  ====================
+
+``make eco-repair`` now runs two passes, the first as the variant ``eco_repair_first`` and the second as
+``eco_repair``, whose layout is the second revision. With both, the second revision misses only the
+add-compare-select loop, 0.1 ns further than the first revision, and meets every other target that these
+checks cover.
+
+Checks of the patch
+-------------------
+
+On the patched copy with the weight after the lane select: ``make eco-bench`` passed its 12 runs,
+``make eco-lockstep`` compared the 12 runs with the bit clear against the first verified RTL with no
+mismatch, ``make eco-mutants`` passed 16 of 16 items (the two known survivors in the top level's SRAM
+enables), and the engine's unit bench passed with ``STATES=8`` and ``STATES=4``.
+
+Not checked
+-----------
+
+Runs 39 and 40 were judged by sign-off's slack, electrical, routing, antenna, frozen and goals checks
+and by ``make check-clocks`` alone. The second pass in run 40 was invoked by hand with the stage's
+settings, and the two-pass target was first run on the same start afterwards. Why the loop lost 0.1 ns
+against the first revision was not looked into; each pass routes the clock trunk anew. Run 38 did not reach a layout. The bins of the spread were not
+changed, and the room beside the read point stays above the plan's 60%.
