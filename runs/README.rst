@@ -51,6 +51,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 39   late change on 33       0.60     repair, GDS, partial sign-off     -1.97 [6]  -315.2 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 40   late change on 39       0.60     second repair, partial sign-off   -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 41   frozen (121e604) [8]    0.60     second closure pass on 37 [16]    -1.74 [6]  -285.2 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
+42   frozen (121e604) [8]    0.60     two-pass closure on 33's base     -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.

@@ -74,6 +74,16 @@ clock skew, insertion, SRAM lead             0.526, 2.766,       0.520, 2.760,
 (make check-clocks)                          0.269 ns            0.268 ns
 ===========================================  ==================  ==================
 
+Run 42 ran the two-pass ``make closure`` on the same base with four threads in place of the release
+builds' eight, to try the target. It reached -1.783 ns with 256 failing endpoints, and left one pin 2 ps
+over the slew limit, on a net that the second pass had routed::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_trellis.decision_delay[0][22]$_DFF_P_/D 1.002 ns (at most 1)
+   fail setup/func/slow_1p08V_125C: -1.783 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 256 of 10955 endpoints miss, by 287.9 ns
+
+A second pass therefore does not by itself ensure that no new net misses the limit, since the nets that it
+makes are judged on the estimate too.
+
 ``make closure`` now runs both passes: the first with setup repair and the clock edits as the variant
 ``closure_first``, the second as ``closure``, whose layout is the first revision's final layout. The
 setup repair holds every driver of a clock net with dont_touch, keeps buffer removal off and takes the

@@ -9,13 +9,13 @@ h5), and trades 6-bit soft values with the channel decoder for up to six
 iterations. It is delivered in two revisions: the first, and a second that
 adds the late change (a-priori values weighted by 3/4 from the second
 iteration, under CTRL bit 11) as a script on the first revision's routed
-layout. Release 1.0 holds both revisions. The block is not signed off: the
+layout. Release 1.1 holds both revisions. The block is not signed off: the
 add-compare-select loop misses the core clock at the slow corner, and the
 tables below say what else is met and what is open.
 
 ![Routed block](runs/layout.png)
 
-*Final layout of the first revision from the build of commit 0e0dcad (runs/release.rst),
+*Final layout of the first revision from the build of commit 023485e (runs/release.rst),
 drawn by `make pictures`:
 sample memories in the west column, forward-metric memories on the north
 edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
@@ -27,21 +27,24 @@ drawn, signal wiring is hidden.*
 The RTL is frozen at commit 121e604, with the outline that the specification
 derives from it (RTL freeze). The block is flat, so the sign-off timing is the
 flat timing of the block. The figures of both revisions are from the build of
-commit 0e0dcad (runs/release.rst): `make signoff` in a fresh clone, with its
+commit 023485e (runs/release.rst): `make signoff` in a fresh clone, with its
 build folder empty at the start, which rebuilt the first revision from
 synthesis to GDS, ran the closure ECO, laid out the second revision on it,
 and built the views and ran both sign-off runs and every own check at that
-one commit, in one invocation.
+one commit, in one invocation. Later commits add a second pass to the closure
+ECO of each revision and a setup repair to the first revision's closure,
+which trials on the same layouts measured but no such build has run yet
+(the last rows of each table).
 
 ### First revision
 
 Sign-off figures are from `signoff run signoff/aegirine_eq.toml -j 8 --record`
 in that build, whose main figures are in runs/signoff.csv. Its verdict was
-SIGNOFF FAIL, with 27 checks passed and setup open. Electrical failed only
-on a pending row that nothing failed under any more, which was removed after
-the run.
+SIGNOFF FAIL, with every check passed but setup, which is open. The first
+revision is the same layout as in the build of commit 0e0dcad, to the
+figure.
 
-| target (specification) | limit | measured, build of 0e0dcad | check |
+| target (specification) | limit | measured, build of 023485e | check |
 |---|---|---|---|
 | core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.87 ns in func, 296 endpoints (the add-compare-select loop); met in shift | signoff slack |
 | core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
@@ -64,6 +67,7 @@ the run.
 | equivalence, netlist against the RTL, crossings | signoff bars | pass | signoff equiv, rtl, crossings |
 | logic cells (requirements' estimate about 32,000; locked planned size 64,000) | 1.5 x 64,000 | passes (62,757 logic cells; runs/cell_count.rst gives why it is twice the estimate) | signoff size |
 | lockstep against the first verified RTL | no mismatch | 12 runs, no mismatch | make lockstep on e012426 (runs/lockstep.rst) |
+| core clock, slow corner, with the two-pass closure of commit aa6a840 | setup slack >= 0 | -1.74 ns, 256 endpoints, 4 of them outside the loop and its metrics; electrical, routing, antennas and the clock report pass (trial runs 37 and 41 on this build's base); -1.78 ns with one pin 2 ps over the slew limit when `make closure` ran at four threads (run 42, runs/closure_setup_repair.rst) | signoff slack, electrical, routing, antenna; make check-clocks |
 
 ### Second revision
 
