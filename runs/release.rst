@@ -4,8 +4,84 @@ Release builds
 Each build below is ``make signoff`` in a fresh clone of the repository, with its build folder empty at
 the start. The run rebuilds the first revision from synthesis to GDS, runs the closure ECO on it, builds
 the hand-off views, and lays out the second revision on that layout, then runs both sign-off
-configurations and every own check of both revisions. Release 1.0 is the first of them, and the build of
-commit 0e0dcad the first that did all of this in one invocation at one commit.
+configurations and every own check of both revisions. Release 1.0 is the first of them, the build of
+commit 0e0dcad the first that did all of this in one invocation at one commit, and the build of commit
+023485e is release 1.1.
+
+Build of commit 023485e (release 1.1)
+-------------------------------------
+
+The build of commit 023485e has the late change's repair on sign-off's parasitics after routing, one
+pass of it, the weight after the lane select and nets taken by value (runs/late_change_repair.rst).
+``make signoff`` started at 17:18 in a fresh clone with its build folder empty. The routed base layout
+took 60 minutes on eight threads, with trials on up to ten more threads beside it, and its final DEF has
+the same MD5 sum as the build of commit 0e0dcad. The closure ECO took 17 minutes. The second revision's
+layout took 15 minutes and its repair 18, on six threads, beside the first revision's views and sign-off
+run. Both sign-off runs and every own check ran in that one invocation, and no file of the clone was
+changed during the run.
+
+First revision
+~~~~~~~~~~~~~~
+
+The closure ECO added 79 cells and rerouted 305 nets, as in the build of commit 0e0dcad, and every
+figure of the first revision is that build's. ``signoff run signoff/aegirine_eq.toml -j 8 --record``
+gave SIGNOFF OPEN, with 28 checks passed and only setup open::
+
+   SIGNOFF OPEN aegirine_eq (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   fail setup/func/slow_1p08V_125C: -1.8707 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 296 of 10955 endpoints miss, by 291.3 ns in all
+
+DRC passed in 38 minutes (density not checked, SRAM macros as black boxes). The own checks passed: the
+clock report (insertion 2.751 ns, skew 0.512 ns and SRAM lead 0.271 ns at the slow corner), scan shift
+through chains of 611, 611, 610, 611, 611, 610, 611, 610 and 52 flops, idle standard-cell power at 5.5%
+of full load, and the four-state simulation.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The late change copied 307 cells and swept 144, added 121 repair cells and resized 31 cells of the first
+revision, with the worst 40 um bin around the new cells at 83.3%. The repair stage's figures are those of
+run 39 in runs/late_change_repair.rst. ``signoff run signoff/aegirine_eq_eco.toml -j 6 --record``, from
+the patched copy, gave SIGNOFF FAIL with 27 checks passed::
+
+   SIGNOFF FAIL aegirine_eq_eco (not signed off): 27 passed; failed: slack; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+   fail pending/hold/*: nothing fails under the pending row aegirine_eq_eco:slack:hold/*: remove the row
+   fail setup/func/slow_1p08V_125C: -1.9656 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 321 of 10961 endpoints miss, by 315.2 ns in all
+   fail slew/func/slow_1p08V_125C: 14 pins over; worst place38936/A 1.515 ns (at most 1), closure_diode_12/A 1.514 ns (at most 1)
+
+Slack fails on the add-compare-select loop and on the hold row, which nothing fails under any more, so
+the row was removed after the run. The patch's own paths pass. Equivalence with the resynthesized patched
+RTL, frozen, the goal on moved cells, routing, antennas, DRC (37 minutes), LVS, IR drop, the netlist
+against the RTL, the bench on both netlists and mutants passed. The own checks gave: the clock report
+passed (insertion 2.752 ns, skew 0.513 ns and SRAM lead 0.277 ns at the slow corner), scan shift passed
+through chains of 611, 611, 610, 613, 611, 610, 611, 610 and 53 flops, idle standard-cell power is 5.4%
+of full load, and the four-state simulation passed.
+
+==========================================  ========================  ========================
+figure, second revision                     build of 0e0dcad          build of 023485e
+==========================================  ========================  ========================
+setup, slow, func                           -18.86 ns, 445 endpoints  -1.97 ns, 321 endpoints
+worst setup path                            the patch, from the a-    the loop
+                                            priori bank select
+hold, worst corner                          -0.041 ns, 7 endpoints    met
+slew and capacitance misses, slow           742 and 30                14 and 0
+cells moved (limit 400)                     30                        18
+clock skew and SRAM lead, slow [1]          0.638 and 0.317 ns        0.513 and 0.277 ns
+sign-off verdict                            FAIL, 25 checks passed    FAIL, 27 checks passed
+==========================================  ========================  ========================
+
+[1] ``make check-clocks``, on the layout and the flow's extracted parasitics.
+
+The second pass of the repair, which commit aa6a840 adds, cleared the 14 slew misses on the same layout
+(run 40). The hand-off views of both revisions were built (``make views``, ``make views-eco``).
+``make signoff`` ended at 20:10 with exit status 1, since neither verdict is a pass, 2 hours 52 minutes
+after it started.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+DRC did not check density and treated the SRAM macros as black boxes. The trials beside the build shared
+the machine, so its stage times are not those of an idle machine.
+
 
 Build of commit 0e0dcad
 -----------------------

@@ -72,61 +72,58 @@ figure.
 ### Second revision
 
 The second revision is laid out by `make eco-layout` on the first revision's
-final layout and signed off with `signoff run signoff/aegirine_eq_eco.toml
---record` from the patched copy. The table gives two builds: the release 1.0
-build (commit 2a02162, the first patch, which weights the three entering
-values after the lane select) and the build of commit 0e0dcad (the current
-patch, which weights each a-priori word as it is read, with the new cells
-spread over 20 um bins). Both verdicts were SIGNOFF FAIL. The spread let the
-layout route clean, but put the cells of one cone far apart and moved the
-repair's buffers, so the patch's paths are far slower than in release 1.0
-(runs/late_change_read.rst).
+final layout, repaired on sign-off's extracted parasitics by `make
+eco-repair`, and signed off with `signoff run signoff/aegirine_eq_eco.toml
+--record` from the patched copy. The patch weights the three entering
+a-priori values after the lane select. The table gives the release 1.0 build
+(commit 2a02162) and the build of commit 023485e, whose repair ran one pass,
+and the second pass that later commits add, measured on that build's layout.
 
-| target | limit | release 1.0 build | build of 0e0dcad | check |
-|---|---|---|---|---|
-| RTL: bench, mutants of the changed code | signoff bars | pass | pass (12 runs; 16 of 16 items) | make eco-bench, eco-mutants (runs/late_change_read.rst) |
-| RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | 12 runs, no mismatch | make eco-lockstep on e012426 |
-| existing cells moved | <= 400 | 23 | 30 | signoff goals |
-| macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | signoff frozen |
-| core clock, slow corner | setup slack >= 0 | -4.16 ns, 344 endpoints | -18.86 ns, 445 endpoints (the patch's cells spread apart) | signoff slack |
-| hold, every corner and mode | >= 0 | -0.039 ns, 3 endpoints | -0.041 ns, 7 endpoints | signoff slack |
-| slew, capacitance and port buffers | Liberty and SDC limits | 81 slew misses; `apb_pwdata[11]` without a buffer | 742 slew and 30 capacitance misses; every port buffered | signoff electrical |
-| routing, LVS | no violation | pass | pass (both checks failed only on their stale pending rows, since removed) | signoff routing, lvs |
-| DRC, antennas | no violation | pass | pass | signoff drc, antenna |
-| equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
-| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | signoff ir |
-| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.685 ns fails, 2.96 ns | 0.638 ns and SRAM lead 0.317 ns fail, 2.912 ns | make check-clocks |
-| scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.5%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
+| target | limit | release 1.0 build | build of 023485e | second repair pass (run 40) | check |
+|---|---|---|---|---|---|
+| RTL: bench, mutants of the changed code | signoff bars | pass | pass (12 runs; 16 of 16 items) | same RTL | make eco-bench, eco-mutants (runs/late_change_repair.rst) |
+| RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | 12 runs, no mismatch | same RTL | make eco-lockstep |
+| existing cells moved | <= 400 | 23 | 18 | 20 | signoff goals |
+| macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | same | signoff frozen |
+| core clock, slow corner | setup slack >= 0 | -4.16 ns, 344 endpoints | -1.97 ns, 321 endpoints (the add-compare-select loop; the patch's paths pass) | -1.97 ns, 315 endpoints (the loop) | signoff slack |
+| hold, every corner and mode | >= 0 | -0.039 ns, 3 endpoints | met | met | signoff slack |
+| slew, capacitance and port buffers | Liberty and SDC limits | 81 slew misses; `apb_pwdata[11]` without a buffer | 14 slew pins on four nets; capacitance and ports met | met | signoff electrical |
+| routing, antennas, DRC, LVS | no violation | pass | pass | routing and antennas pass; DRC and LVS not run | signoff routing, antenna, drc, lvs |
+| equivalence with the resynthesized patched RTL | proved | pass | pass | not run | signoff equiv |
+| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | not run | signoff ir |
+| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.685 ns fails, 2.96 ns | 0.513 ns, 2.752 ns, 0.277 ns, pass | 0.509 ns, 2.748 ns, 0.276 ns, pass | make check-clocks |
+| scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.5%, pass | pass, 5.4%, pass | not run | make check-scan, check-idle-power, check-four-state |
 
 Every open item stands in signoff/pending with its figure. The records in
 runs/ give the tool's own lines for each figure.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the state of commit 2a02162: the frozen RTL of commit 121e604
-for the first revision, the first patch (eco/late_change.patch as it stood
-at that commit) for the second, and the flow, closure and late-change scripts that built both. Its
-figures come from the release 1.0 build (runs/release.rst), whose base layout
-was built at commit f9464b7, which differs only in the closure stage.
+Release 1.1 is the state of commit 023485e and its build (runs/release.rst):
+the frozen RTL of commit 121e604 for the first revision, the patch with the
+weight after the lane select for the second, and the flow, closure,
+late-change and repair scripts that built both in one `make signoff`.
 
 | revision | sign-off verdict | listed misses |
 |---|---|---|
-| first | SIGNOFF FAIL, 26 checks passed; setup alone fails once the three stale pending rows are removed | setup -1.87 ns at the slow corner (the add-compare-select loop); clock skew 0.601 ns at the slow corner (make check-clocks) |
-| second | SIGNOFF FAIL, 27 checks passed; slack and electrical fail | setup -4.16 ns at the slow corner (the first patch's weighting on the canceller's window path); hold -0.039 ns on 3 endpoints; 81 slew misses and one port without a buffer; clock skew 0.685 ns at the slow corner (make check-clocks) |
+| first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.87 ns at the slow corner, 296 endpoints (the add-compare-select loop and about 100 endpoints behind it) |
+| second | SIGNOFF FAIL, 27 checks passed; slack fails only on the loop and on a stale hold row, since removed; electrical open | setup -1.97 ns at the slow corner (the loop); 14 slew pins up to 1.515 ns on four nets that the repair's one pass judged on its estimate |
 
 The hand-off views of both revisions (GDS, LEF, Liberty at the slow, typical
 and fast corners, the netlist, SPEF at each corner and the SDC of each mode)
 were built in that run by `make views` and `make views-eco`, and are build
-results, not committed.
+results, not committed. Every own check of both revisions passed.
 
-The build of commit 0e0dcad is not a release, although it is the
-first in which one `make signoff` built and signed off both revisions at one
-commit, with the views of both. Its first revision is the best so far: only
-the loop's setup miss is left, and the clock report passes. Its second
-revision routes clean but misses setup by 18.86 ns, with 742 slew misses,
-which is worse than the second revision of release 1.0. The earlier build of
-commit 395a9a1 is not a release, since its second revision was laid out at
-another commit.
+Release 1.0 (commit 2a02162, runs/release.rst) is superseded: its second
+revision missed setup by 4.16 ns, hold by 0.039 ns, had 81 slew misses and a
+port without a buffer, and both revisions failed the clock report on skew.
+The builds of commits 395a9a1 and 0e0dcad were not releases.
+
+Commit aa6a840 adds a second pass to the closure ECO of both revisions and
+a setup repair to the first revision's first pass. On the layouts of the
+release 1.1 build they gave -1.74 ns on the first revision with every other
+target met (runs 37 and 41), and cleared the second revision's slew misses
+(run 40). No `make signoff` has run at that commit yet.
 
 ## Required tools
 
@@ -146,12 +143,13 @@ placed design, and `signoff run --early` on it.
 Other targets: `make bench` (the bench alone), `make lockstep` (current RTL
 against the first verified RTL over every bench run), `make cases` (the
 model's test cases), `make synth floorplan place cts route final` (the flow),
-`make closure` (the closure ECO on the routed layout, which gives the first
-revision's final layout), `make check-clocks check-scan check-idle-power
+`make closure` (the closure ECO on the routed layout in two passes, which
+gives the first revision's final layout), `make check-clocks check-scan check-idle-power
 check-four-state` (the project's own checks on a database), `make eco-tree
 eco-bench eco-lockstep eco-function eco-mutants` (the second revision,
 patched into build/eco/tree), `make eco-layout` (the second revision's
-layout from the first's), `make views views-eco` (the hand-off views of each
+routed layout from the first's), `make eco-repair` (its two repair passes on
+sign-off's parasitics, antennas and fill, which give its final layout), `make views views-eco` (the hand-off views of each
 revision), `make signoff-eco` (the second revision's layout, views, sign-off
 run and own checks) and `make signoff` (both revisions from a clean checkout
 to GDS, their views, both sign-off runs and every own check). Build results
@@ -173,38 +171,30 @@ go to build/, which you can make a link to a cache folder.
 
 ## Status
 
-Closed in the build of commit 0e0dcad for the first revision: hold, slew,
-capacitance, fanout, port buffers, clock slew and port skew at every corner;
-clock insertion delay, skew over all sinks and the SRAM lead; the power grid
-with Metal5 core straps and its IR drop on both rails; antennas, routing, DRC
-and LVS; the netlist against the RTL, equivalence, crossings, the bench on
-both netlists, scan shift, the four-state check and idle power. The closure
-ECO (make closure) repairs hold, slew, nets near the slew limit, bare ports
-and clock leaves on sign-off's parasitics, shortens the balance chains in
-front of late clock sinks, and routes the clock trunk anew in its own session
+Closed in the release 1.1 build for the first revision: every sign-off check
+but setup, and every own check (clock insertion, skew over all sinks and the
+SRAM lead, scan shift, idle power, the four-state check). The closure ECO
+(make closure) repairs hold, slew, nets near the slew limit, bare ports and
+clock leaves on sign-off's parasitics, shortens the balance chains in front
+of late clock sinks, and routes the clock trunk anew in its own session
 (runs/closure_trunk.rst). The late change is delivered as a patch to a copy
 of the RTL and testbench (eco/late_change.patch, CTRL bit 11) with its model,
-cases, bench runs and lockstep run, and as a script on the routed layout
-(make eco-layout), whose second revision now routes clean.
+cases, bench runs and lockstep run, and as scripts on the routed layout
+(make eco-layout, make eco-repair). In the second revision the patch's own
+paths now meet setup, and hold, moved cells, the frozen tree, routing, DRC,
+LVS, equivalence, IR drop and the clock report pass
+(runs/late_change_repair.rst).
 
 Open, each in signoff/pending with its figure and cause: the add-compare-select
-loop misses the core clock by 1.87 ns at the slow corner, and the
-restructurings of the RTL and the repairs tried so far did not close it
-(runs/loop_timing.rst); about 60 other endpoints fail setup and the closure
-ECO repairs no setup. In the second revision, the spread of the patch's new
-cells over 20 um bins cleared the room beside the read point enough to route
-(86.1% in the worst 40 um bin, against 98.5% with the cells in place and the
-plan's 60%), but it placed cells of one cone far apart and moved the repair's
-buffers, which leaves setup at -18.86 ns, 742 slew and 30 capacitance misses,
-hold at -0.041 ns on 7 endpoints, and a clock skew of 0.638 ns with the SRAM
-lead at 0.317 ns, since the antenna stage routes the clock trunk anew through
-the patch's region. Four trials that placed the cells by their neighbours did
-not route, and one that took adjacent bins routed clean with setup at
--13.5 ns (runs/late_change_read.rst). The late change repairs on placement
-parasitics, and the routed wires out of the channel between the a-priori
-memories are far longer than that estimate, so the next step is a repair of
-the second revision on sign-off's parasitics after routing. The block is not
-signed off.
+loop misses the core clock by 1.87 ns at the slow corner in the first
+revision and 1.97 ns in the second, and the restructurings of the RTL and the
+repairs tried so far did not close it (runs/loop_timing.rst). The setup
+repair of commit aa6a840 takes the first revision to -1.74 ns and clears
+almost every endpoint outside the loop, but does not touch the loop
+(runs/closure_setup_repair.rst). The second revision of the release has 14
+slew pins over the limit, which the second repair pass of commit aa6a840
+cleared in a trial. The room around the late change's new cells is at 83.3%
+in the worst 40 um bin, above the plan's 60%. The block is not signed off.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
