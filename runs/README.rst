@@ -54,6 +54,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 42   frozen (121e604) [8]    0.60     two-pass closure on 33's base     -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 43   frozen (121e604) [8]    0.60     GDS, sign-off run (023485e)       -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    1.205        Release builds
 44   late change on 43       0.60     GDS, sign-off run (023485e)       -1.97 [6]  -315.2 [6]   0.05 [6]   \-        0    1.210        Release builds
+45   late change on 39       0.60     two-pass repair, partial sign-off -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.

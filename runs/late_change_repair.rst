@@ -123,7 +123,10 @@ clock skew, insertion, SRAM lead       0.513, 2.752,         0.509, 2.748,
 =====================================  ====================  ====================
 
 ``make eco-repair`` now runs two passes, the first as the variant ``eco_repair_first`` and the second as
-``eco_repair``, whose layout is the second revision. With both, the second revision misses only the
+``eco_repair``, whose layout is the second revision. Run 45 ran that target on the routed change of run 39
+with four threads in place of six. It gave the figures of run 40 to the digit: setup -1.965 ns with 315
+endpoints (the loop), hold +0.048 ns, no slew or capacitance miss, 20 cells moved, routing, antennas and
+frozen passing, and the clock report passing. With both, the second revision misses only the
 add-compare-select loop, 0.1 ns further than the first revision, and meets every other target that these
 checks cover.
 

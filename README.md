@@ -34,15 +34,15 @@ and built the views and ran both sign-off runs and every own check at that
 one commit, in one invocation. Later commits add a second pass to the closure
 ECO of each revision and a setup repair to the first revision's closure,
 which trials on the same layouts measured but no such build has run yet
-(the last rows of each table).
+(the last row of the first table and the last column of the second).
 
 ### First revision
 
 Sign-off figures are from `signoff run signoff/aegirine_eq.toml -j 8 --record`
 in that build, whose main figures are in runs/signoff.csv. Its verdict was
-SIGNOFF FAIL, with every check passed but setup, which is open. The first
-revision is the same layout as in the build of commit 0e0dcad, to the
-figure.
+SIGNOFF OPEN, with 28 checks passed and setup open, its miss listed in
+signoff/pending. The first revision is the same layout as in the build of
+commit 0e0dcad, to the figure.
 
 | target (specification) | limit | measured, build of 023485e | check |
 |---|---|---|---|
@@ -79,7 +79,7 @@ a-priori values after the lane select. The table gives the release 1.0 build
 (commit 2a02162) and the build of commit 023485e, whose repair ran one pass,
 and the second pass that later commits add, measured on that build's layout.
 
-| target | limit | release 1.0 build | build of 023485e | second repair pass (run 40) | check |
+| target | limit | release 1.0 build | build of 023485e | second repair pass (runs 40 and 45) | check |
 |---|---|---|---|---|---|
 | RTL: bench, mutants of the changed code | signoff bars | pass | pass (12 runs; 16 of 16 items) | same RTL | make eco-bench, eco-mutants (runs/late_change_repair.rst) |
 | RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | 12 runs, no mismatch | same RTL | make eco-lockstep |
@@ -106,7 +106,7 @@ late-change and repair scripts that built both in one `make signoff`.
 
 | revision | sign-off verdict | listed misses |
 |---|---|---|
-| first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.87 ns at the slow corner, 296 endpoints (the add-compare-select loop and about 100 endpoints behind it) |
+| first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.87 ns at the slow corner, 296 endpoints (the add-compare-select loop, and about 100 endpoints behind it or outside it) |
 | second | SIGNOFF FAIL, 27 checks passed; slack fails only on the loop and on a stale hold row, since removed; electrical open | setup -1.97 ns at the slow corner (the loop); 14 slew pins up to 1.515 ns on four nets that the repair's one pass judged on its estimate |
 
 The hand-off views of both revisions (GDS, LEF, Liberty at the slow, typical
@@ -121,9 +121,11 @@ The builds of commits 395a9a1 and 0e0dcad were not releases.
 
 Commit aa6a840 adds a second pass to the closure ECO of both revisions and
 a setup repair to the first revision's first pass. On the layouts of the
-release 1.1 build they gave -1.74 ns on the first revision with every other
-target met (runs 37 and 41), and cleared the second revision's slew misses
-(run 40). No `make signoff` has run at that commit yet.
+release 1.1 build they gave -1.74 ns on the first revision, with
+electrical, routing, antennas and the clock report passing (runs 37 and
+41), and cleared the second revision's slew misses (run 40). The closure
+target itself, run at four threads on that base, left one pin 2 ps over the
+slew limit (run 42). No `make signoff` has run at that commit yet.
 
 ## Required tools
 
