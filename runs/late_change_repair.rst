@@ -143,6 +143,30 @@ Not checked
 
 Runs 39 and 40 were judged by sign-off's slack, electrical, routing, antenna, frozen and goals checks
 and by ``make check-clocks`` alone. The second pass in run 40 was invoked by hand with the stage's
-settings, and the two-pass target was first run on the same start afterwards. Why the loop lost 0.1 ns
-against the first revision was not looked into; each pass routes the clock trunk anew. Run 38 did not reach a layout. The bins of the spread were not
-changed, and the room beside the read point stays above the plan's 60%.
+settings, and the two-pass target was first run on the same start afterwards. Run 38 did not reach a
+layout. The bins of the spread were not changed, and the room beside the read point stays above the plan's
+60% (runs/late_change_room.rst).
+
+The loop in the second revision
+-------------------------------
+
+The second revision misses the loop by 0.095 ns more than the first. The worst path of both sign-off runs
+of the build of commit 023485e has the same cells, none of them moved. The difference lies in four nets
+that the change's incremental routing rerouted. They run between x 1,420 and 1,720 um and y 980 and
+1,370 um, over the patch, whose copied cells lie mostly between x 1,440 and 1,780 um and y 580 and
+1,220 um (80% of the 342 ``eco_cell`` instances). Their total capacitance in sign-off's slow extraction:
+
+==============================================  ==============  ==============  ==================
+net (driver)                                    first revision  second          delay on the path
+==============================================  ==============  ==============  ==================
+``clock_tap_x2y1`` (``clock_tap_buffer_x2y1``)  35.2 fF         39.7 fF         launch +0.019 ns
+``net48266`` (``fanout48276``)                  118.4 fF        126.9 fF        \
+``net42173`` (``place42177``)                   92.3 fF         100.1 fF        +0.039 ns together
+``_100140_`` (``_193030_``, ``o21ai_1``)        21.3 fF         23.5 fF         +0.028 ns, and slew
+==============================================  ==============  ==============  ==================
+
+The clock net is a tap of the frozen tree, whose cells are unchanged, so the frozen check passes. The
+data nets carry the pass-direction token ``token_backward[10]`` to the selects of the array. The repair
+holds setup repair to the patch's cells, so these loop nets keep their first-revision drivers on longer
+wires. Letting setup repair resize the drivers of rerouted nets on failing paths would win back at most
+the 0.1 ns and was not tried, since the loop misses by 1.87 ns either way.

@@ -39,5 +39,29 @@ placement density          run                          worst bin at the late ch
 0.60, room cleared         full flow, four states       58.1% (523 cells moved)
 =========================  ===========================  ==============================
 
-The margin under 60% is small, and the clock tree and its repair, which add and move cells later, have
-not been checked against it yet.
+The margin under 60% is small.
+
+After the clock tree
+--------------------
+
+The room does not survive the clock tree. On the build of commit 023485e (release 1.1) the bins that
+hold the kept cells were measured at each stage by an OpenROAD session that sums the cell area of each
+40 um bin as the floorplan check does, with filler and decap cells left out:
+
+==========================  ===============  ============================  ==============================
+layout                      register file    a-priori word (``word``)      symbol window (``window_values``)
+==========================  ===============  ============================  ==============================
+placement (``3_place``)     57.4%            50.6%                         57.5%
+clock tree (``4_cts``)      75.3%            68.2%                         83.0%
+first revision, final       75.8%            68.6%                         83.8%
+second revision, final      80.9%            73.0%                         83.7%
+==========================  ===============  ============================  ==============================
+
+In the worst bin, which holds symbol-window registers, the clock tree put nine ``sg13g2_buf_16`` cells of
+45 um2 each (seven of the subtree of ``u_trellis.u_canceller.u_window_gate``, whose registers fill the
+room, and two of other subtrees) and a clock gate with its driver, about 460 um2 or 29 points of the bin.
+The tree builder places each buffer at the centre of its sinks and legalization ignores the room, so the
+cleared bins fill again. The change itself still fits: the second revision moves 18 existing cells of
+the 400 allowed. The plan's local density below 60% around the read point is not met on the final layout,
+and the item stays open. Keeping the tree's buffers out of the room, for example by moving them to the
+nearest bin with space before the tree is balanced, changes the first revision's layout and was not tried.
