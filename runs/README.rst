@@ -55,6 +55,8 @@ run  RTL                     density  stage reached                     WNS (ns)
 43   frozen (121e604) [8]    0.60     GDS, sign-off run (023485e)       -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    1.205        Release builds
 44   late change on 43       0.60     GDS, sign-off run (023485e)       -1.97 [6]  -315.2 [6]   0.05 [6]   \-        0    1.210        Release builds
 45   late change on 39       0.60     two-pass repair, partial sign-off -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
+46   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -1.41 [3]  \-           -0.01 [3]  \-        \-   \-           Room for the late change
+47   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -2.05 [3]  \-           -0.04 [3]  \-        \-   \-           Room for the late change
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -95,6 +97,10 @@ sign-off's slack, electrical, routing and frozen checks alone.
 [16] the closure ECO with a setup repair on sign-off's parasitics (run 37 on the base of run 33, run 41 a
 second pass on run 37), judged by sign-off's slack, electrical, routing and antenna checks and the clock
 report alone.
+
+[17] from the placement of the build of commit 023485e (release 1.1), with the tree's buffers moved out
+of the room for the late change (run 46) or the room cleared to 35% at placement (run 47); trials, not
+adopted.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

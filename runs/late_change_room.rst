@@ -63,5 +63,36 @@ room, and two of other subtrees) and a clock gate with its driver, about 460 um2
 The tree builder places each buffer at the centre of its sinks and legalization ignores the room, so the
 cleared bins fill again. The change itself still fits: the second revision moves 18 existing cells of
 the 400 allowed. The plan's local density below 60% around the read point is not met on the final layout,
-and the item stays open. Keeping the tree's buffers out of the room, for example by moving them to the
-nearest bin with space before the tree is balanced, changes the first revision's layout and was not tried.
+and the item stays open.
+
+Two fixes were tried at the tree stage (runs 46 and 47), each from the placement of the build of commit
+023485e and with six threads, and judged on the tree stage's database with placement parasitics:
+
+- Run 46 moved the tree's buffers out of the room right after the tree was built and before the branches
+  were balanced (``eco_room.tcl`` once more, for buffers that drive a clock net, at most 120 um away and
+  into bins below 70%, each at the side of its new bin nearest its old place). It moved 91 buffers. Two
+  earlier settings of the same trial were stopped at the balance: bins below 45% left 28 buffers to move
+  and the worst room bin at 81.1%, and a fixed point in each new bin gave a latest register at 3.057 ns. The
+  room held, but the window gate's subtree, five buffer levels deep, got longer wires at each level. Its
+  registers became the latest of the core clock, and balancing takes every branch to the latest register::
+
+     Clock tree: balancing the core clock to its latest register at 2.889 ns    (2.710 ns before)
+     Clock tree: 1478 balance buffers, latest register at 3.009 ns              (1,126 and 2.822 ns before)
+
+- Run 47 cleared the room at placement to 35% in place of 50%, to leave space for the tree. The placement
+  moved 1,103 cells in place of 414 and could not clear every bin, since the bins around were full. The
+  tree's balance was unchanged, but the loop lost 0.4 ns.
+
+====================================  ================  ================  ================
+tree stage (4_cts), placement RC      build of 023485e  run 46            run 47
+====================================  ================  ================  ================
+worst room bin: register file         75.3%             59.1%             65.3%
+worst room bin: ``word``              68.2%             61.0%             56.0%
+worst room bin: ``window_values``     83.0%             60.7%             67.7%
+clock latency, min to max             2.28 to 2.92 ns   2.46 to 3.13 ns   2.27 to 2.92 ns
+setup, hold (worst slack)             -1.64, +0.02 ns   -1.41, -0.01 ns   -2.05, -0.04 ns
+====================================  ================  ================  ================
+
+Run 46 would leave about 40 ps of the 3.0 ns insertion limit, judged by the 0.17 ns by which the
+build's extracted insertion (2.751 ns) lay under its estimate at this stage, and run 47 costs the loop.
+Neither was adopted, and neither went past the tree stage.
