@@ -57,6 +57,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 45   late change on 39       0.60     two-pass repair, partial sign-off -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 46   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -1.41 [3]  \-           -0.01 [3]  \-        \-   \-           Room for the late change
 47   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -2.05 [3]  \-           -0.04 [3]  \-        \-   \-           Room for the late change
+48   frozen (121e604) [8]    0.60     second closure pass on 49 [16]    -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -95,7 +96,7 @@ column gives the best trial's violations after 30 rounds of detailed routing. No
 sign-off's slack, electrical, routing and frozen checks alone.
 
 [16] the closure ECO with a setup repair on sign-off's parasitics (run 37 on the base of run 33, run 41 a
-second pass on run 37), judged by sign-off's slack, electrical, routing and antenna checks and the clock
+second pass on run 37, run 48 a second pass with weak buffers resized on the first pass of run 49), judged by sign-off's slack, electrical, routing and antenna checks and the clock
 report alone.
 
 [17] from the placement of the build of commit 023485e (release 1.1), with the tree's buffers moved out

@@ -90,10 +90,47 @@ setup repair holds every driver of a clock net with dont_touch, keeps buffer rem
 flow's five passes per endpoint. The check that stops the stage on a loss of setup now measures hold
 repair's loss from the figure ahead of it, since setup repair works on any loss of the slew repair.
 
+Weak buffers near the slew limit
+--------------------------------
+
+The build of commit 87c5e8f ran the two-pass ``make closure`` at eight threads and reproduced run 42 to
+the digit: setup -1.783 ns with 256 endpoints, and one pin 2 ps over the slew limit::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_trellis.decision_delay[0][22]$_DFF_P_/D 1.002 ns (at most 1)
+
+Run 42 was therefore not a matter of the thread count. The net is ``net48267``, driven by ``fanout48277``,
+a ``sg13g2_buf_1`` that the first pass's repair added. It drives five gates of the array and two diodes
+within 120 um, and the decision register about 770 um away along the axes, 157 fF in all (139 fF of
+wire), with 0.994 ns at its output. The first pass left it at 1.002 ns at the register, and the second
+pass read that figure and did not repair it. Design repair to the limits left the net as it was, for a
+reason that was not found. The margin pass holds every net on a failing setup path, and this net carries
+a survivor register's value into the loop. The stage's own buffering of nets over 0.9 ns skipped every
+net that a buffer drives, since a second buffer behind the first would only add a stage.
+
+Such a buffer is now resized to the slew buffer (``CLOSURE_SLEW_BUFFER``, ``sg13g2_buf_4``) where it is
+weaker, and clock nets are left alone. Run 48 ran the second pass with this change on the first pass of
+the build of commit 87c5e8f, with that build's extraction of it and four threads::
+
+   Closure ECO: net net48267 of sg13g2_buf_1 fanout48277 resized to sg13g2_buf_4
+   Closure ECO: 1 nets over the slew limit, 0 drivers buffered, 1 buffers resized (146 s)
+   PASS  electrical   19 of 19 items passed, 190 s
+   fail setup/func/slow_1p08V_125C: -1.7831 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 256 of 10955 endpoints miss, by 287.9 ns
+
+====================================  ======================  ======================
+figure (sign-off, slow corner)        build of 87c5e8f        run 48
+====================================  ======================  ======================
+setup slack, failing endpoints        -1.783 ns, 256          -1.783 ns, 256
+slew misses                           1 pin, 1.002 ns         none
+routing, antennas                     pass, pass              pass, pass
+clock skew, insertion, SRAM lead      0.524, 2.763,           0.524, 2.763,
+(make check-clocks)                   0.269 ns                0.269 ns
+====================================  ======================  ======================
+
 Not checked
 -----------
 
-Only sign-off's slack, electrical, routing and (on run 41) antenna checks and the clock report ran. DRC,
-LVS, equivalence and IR drop were not run on the trials. Runs 37 and 41 were run stage by stage with the
-same settings as the two-pass target, which was first run afterwards. Other OpenROAD jobs shared the
+Only sign-off's slack, electrical, routing and (on runs 41 and 48) antenna checks and the clock report
+ran. DRC, LVS, equivalence and IR drop were not run on the trials. No ``make signoff`` has run with the
+buffer resizing of run 48, and the second revision was not laid out on run 48. Runs 37 and 41 were run
+stage by stage with the same settings as the two-pass target, which was first run afterwards. Other OpenROAD jobs shared the
 machine during the trials, so their run times are not comparable.

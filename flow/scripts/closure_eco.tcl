@@ -231,12 +231,26 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   }
 }
 set slew_buffers 0
+set slew_resized 0
 dict for {net_name net} $slew_nets {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} continue
   set driver_inst [sta::sta_to_db_inst [$driver instance]]
   set master [[$driver_inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master] || [string match sg13g2_antenna* $master]} continue
+  if {[string match sg13g2_antenna* $master] || [[[$driver_inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} continue
+
+  # Give a weaker buffer the slew buffer's strength in place of a second buffer behind it
+  # Design repair leaves nets on failing setup paths at the limit itself, and on the build of commit
+  # 87c5e8f a sg13g2_buf_1 that the first pass had added drove 157 fF to 1.002 ns at one load.
+  if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
+    regexp {_(\d+)$} $::env(CLOSURE_SLEW_BUFFER) -> slew_strength
+    if {$strength < $slew_strength} {
+      replace_cell [$driver_inst getName] $::env(CLOSURE_SLEW_BUFFER)
+      incr slew_resized
+      puts "Closure ECO: net $net_name of $master [$driver_inst getName] resized to $::env(CLOSURE_SLEW_BUFFER)"
+    }
+    continue
+  }
   set loads [get_pins -of_objects $net -filter "direction == input"]
   lassign [middle [list $driver]] x y
   insert_buffer -buffer_cell $::env(CLOSURE_SLEW_BUFFER) -load_pins $loads \
@@ -245,7 +259,7 @@ dict for {net_name net} $slew_nets {
   incr slew_buffers
   puts "Closure ECO: net $net_name of $master [$driver_inst getName] given a $::env(CLOSURE_SLEW_BUFFER) at its driver"
 }
-progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered"
+progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered, $slew_resized buffers resized"
 
 # Repair setup on the extracted parasitics
 # The clock tree cells are held, and no buffer is taken out, so that the port and slew buffers above stay.
