@@ -58,6 +58,8 @@ run  RTL                     density  stage reached                     WNS (ns)
 46   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -1.41 [3]  \-           -0.01 [3]  \-        \-   \-           Room for the late change
 47   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -2.05 [3]  \-           -0.04 [3]  \-        \-   \-           Room for the late change
 48   frozen (121e604) [8]    0.60     second closure pass on 49 [16]    -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
+49   frozen (121e604) [8]    0.60     GDS, sign-off run (87c5e8f)       -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    1.211        Release builds
+50   late change on 49       0.60     GDS, sign-off run (87c5e8f)       -1.79 [6]  -296.0 [6]   0.05 [6]   \-        0    1.216        Release builds
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -120,7 +122,7 @@ the tree, the SRAM clock buffers, 355 delay cells at the SRAM inputs and 354 hol
 
 Runs 15 to 17 used the frozen RTL and the fixed outline. Run 16 continued the clock tree of run 15 with
 new global-route settings, and runs 17 and 18 continued it with repair on the global routes. layout.png shows
-the first revision of run 43.
+the first revision of run 49.
 
 Power grid with Metal5 core straps records the grid that follows run 18. It was measured on run 18's
 databases with the grid built again, and on a floorplan of run 18's synthesized netlist, so it has no

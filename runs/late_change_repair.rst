@@ -89,7 +89,9 @@ clock skew, insertion, SRAM lead, slow corner     0.638 ns, 2.912 ns,       0.51
 ================================================  ========================  ==========================
 
 The worst path of run 39 is the add-compare-select loop, ``u_trellis.token_backward[10]`` to
-``previous_rotate[44]``, which the first revision misses by 1.87 ns. The patch's own paths now pass::
+``previous_rotate[44]``, which the first revision misses by 1.87 ns. The patch's own paths were taken to
+pass from this line, but they do not: 31 endpoints of the canceller's window and weight miss by up to
+0.87 ns, from the a-priori bank select through the weight (runs/release.rst, build of commit 87c5e8f)::
 
    fail setup/func/slow_1p08V_125C: -1.9656 ns (at least 0), u_trellis.token_backward[10]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 321 of 10961 endpoints miss, by 315.2 ns in all
    fail slew/func/slow_1p08V_125C: 14 pins over; worst place38936/A 1.515 ns (at most 1), ANTENNA_174/A 1.514 ns (at most 1)
@@ -126,9 +128,10 @@ clock skew, insertion, SRAM lead       0.513, 2.752,         0.509, 2.748,
 ``eco_repair``, whose layout is the second revision. Run 45 ran that target on the routed change of run 39
 with four threads in place of six. It gave the figures of run 40 to the digit: setup -1.965 ns with 315
 endpoints (the loop), hold +0.048 ns, no slew or capacitance miss, 20 cells moved, routing, antennas and
-frozen passing, and the clock report passing. With both, the second revision misses only the
-add-compare-select loop, 0.1 ns further than the first revision, and meets every other target that these
-checks cover.
+frozen passing, and the clock report passing. With both, the second revision misses setup on the
+add-compare-select loop, 0.1 ns further than the first revision, and on 64 endpoints outside it (20 of
+the canceller's window among them, behind the weight), and meets every other target that these checks
+cover.
 
 Checks of the patch
 -------------------
@@ -169,4 +172,7 @@ The clock net is a tap of the frozen tree, whose cells are unchanged, so the fro
 data nets carry the pass-direction token ``token_backward[10]`` to the selects of the array. The repair
 holds setup repair to the patch's cells, so these loop nets keep their first-revision drivers on longer
 wires. Letting setup repair resize the drivers of rerouted nets on failing paths would win back at most
-the 0.1 ns and was not tried, since the loop misses by 1.87 ns either way.
+the 0.1 ns and was not tried, since the loop misses by 1.87 ns either way. In the build of commit
+87c5e8f, whose first revision has the closure's setup repair and whose worst loop path runs from
+``previous_rotate[15]`` to ``previous_rotate[20]``, the second revision misses the loop by 5 ps more
+than the first.

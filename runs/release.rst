@@ -5,8 +5,117 @@ Each build below is ``make signoff`` in a fresh clone of the repository, with it
 the start. The run rebuilds the first revision from synthesis to GDS, runs the closure ECO on it, builds
 the hand-off views, and lays out the second revision on that layout, then runs both sign-off
 configurations and every own check of both revisions. Release 1.0 is the first of them, the build of
-commit 0e0dcad the first that did all of this in one invocation at one commit, and the build of commit
-023485e is release 1.1.
+commit 0e0dcad the first that did all of this in one invocation at one commit, the build of commit
+023485e is release 1.1, and the build of commit 87c5e8f is release 1.2.
+
+Build of commit 87c5e8f (release 1.2)
+-------------------------------------
+
+The build of commit 87c5e8f is the first with the closure ECO in two passes for both revisions and the
+setup repair in the first revision's first pass (runs/closure_setup_repair.rst). ``make signoff`` started
+at 21:08 in a fresh clone with its build folder empty and ended at 00:15 with exit status 1, 3 hours 7
+minutes later. The routed base layout took 58 minutes on eight threads, and its final DEF has the same
+MD5 sum as the builds of commits 023485e and 0e0dcad. The two closure passes took 29 minutes. The second
+revision's layout took 11 minutes and its two repair passes 30, on six threads, beside the first
+revision's views and sign-off run. Trials of the room for the late change and of the closure's slew step
+ran beside the build on up to six more threads, and no file of the clone was changed during the run.
+
+First revision
+~~~~~~~~~~~~~~
+
+The first closure pass added 425 cells and 22 diodes and rerouted 2,323 nets, and its setup repair took
+the flow's figure on sign-off's parasitics from -1.757 ns to -1.605 ns. The second pass added 7 cells
+and rerouted 47 nets. ``signoff run signoff/aegirine_eq.toml -j 8 --record`` gave SIGNOFF FAIL, with 27
+checks passed::
+
+   SIGNOFF FAIL aegirine_eq (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_trellis.decision_delay[0][22]$_DFF_P_/D 1.002 ns (at most 1)
+   fail setup/func/slow_1p08V_125C: -1.783 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 256 of 10955 endpoints miss, by 287.9 ns in all
+
+Setup misses by 1.783 ns at the slow corner, 0.09 ns less than release 1.1. Of the 256 failing endpoints,
+197 are registers of the compare-select array and 55 the relative metrics behind it. Four lie outside
+them (two branch metrics at up to -0.22 ns and two correlator sums at up to -0.23 ns), where release 1.1
+had 45. The slew miss is the pin that run 42 left 2 ps over the limit, with the same figures.
+It is the only item that fails, and run 48 (runs/closure_setup_repair.rst) shows its fix, which commit
+6581dbc adds. Hold is met with 0.053 ns at the fast corner. IR drop is 0.10% on VDD and 0.13% on VSS.
+DRC passed in 36 minutes (density not checked, SRAM macros as black boxes). Everything else passed.
+
+The own checks passed: the clock report (insertion 2.763 ns, skew 0.524 ns and SRAM lead 0.092 to 0.269 ns
+at the slow corner; insertion 1.868 and 1.362 ns, skew 0.415 and 0.338 ns at the typical and fast
+corners), scan shift through chains of 611, 611, 610, 611, 611, 610, 611, 610 and 52 flops, idle
+standard-cell power at 5.4% of full load, and the four-state simulation.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The late change copied 307 cells and swept 144, added 121 repair cells and resized 31 cells of the first
+revision, with the worst 40 um bin around the new cells at 83.7%. The first repair pass took the flow's
+setup from -2.681 ns to -1.789 ns, added 68 cells and 24 diodes and rerouted 203 nets, and the second
+added 12 cells and rerouted 64 nets. ``signoff run signoff/aegirine_eq_eco.toml -j 6 --record``, from
+the patched copy, gave SIGNOFF FAIL with 27 checks passed::
+
+   SIGNOFF FAIL aegirine_eq_eco (not signed off): 27 passed; failed: electrical; open: slack; not applicable: lock, rebuilt, levels, faults, record
+   fail pending/*: nothing fails under the pending row aegirine_eq_eco:electrical: remove the row
+   fail setup/func/slow_1p08V_125C: -1.7877 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 268 of 10961 endpoints miss, by 296 ns in all
+
+Electrical fails only on its pending row, since no slew, capacitance or fanout item misses any more. The
+row was removed after the run. Setup misses by 1.788 ns on the loop, 5 ps more than the first
+revision. Of the 268 failing endpoints, 252 are the loop's and its metrics', and 13 are registers of
+the canceller's symbol window behind the weight, at up to -0.736 ns::
+
+   Startpoint: apr_select[1]$_DFF_P_
+   Endpoint: u_trellis.u_canceller.window_values[5][14]$_DFF_P_
+     0.593    3.307 ^ apr_select[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     0.699    4.006 ^ place42879/X (sg13g2_buf_1)
+     0.563    4.569 ^ place42878/X (sg13g2_buf_1)
+     0.464    5.032 ^ place42877/X (sg13g2_buf_1)
+     0.811    5.843 ^ _232676_/X (sg13g2_mux2_1)
+     ...
+     0.277   11.115 ^ eco_cell_289/Y (sg13g2_o21ai_1)
+                     -0.736   slack (VIOLATED)
+
+The path runs from the a-priori bank select through three ``sg13g2_buf_1`` of the first revision and the
+lane select into the weight's cells (``eco_cell_*``), which take about 3 ns. The repair frees only the
+nets of the patch's own cells, so the buffer chain in front of it stays. Release 1.1 had the same misses
+at up to -0.87 ns (27 window registers and 4 of the weight), although its record below said that the
+patch's paths passed.
+
+Frozen, the goal on moved cells (17 of 400), equivalence with the resynthesized patched RTL, routing,
+antennas, DRC (38 minutes), LVS, IR drop (0.10% on VDD, 0.14% on VSS), the netlist against the RTL, the
+bench on both netlists and mutants passed. The own checks passed: the clock report (insertion 2.752 ns,
+skew 0.513 ns and SRAM lead 0.081 to 0.271 ns at the slow corner), scan shift through chains of 611, 611,
+610, 613, 611, 610, 611, 610 and 53 flops, idle standard-cell power at 5.4% of full load, and the
+four-state simulation.
+
+==========================================  ========================  ========================
+figure                                      build of 023485e          build of 87c5e8f
+==========================================  ========================  ========================
+first revision: setup, slow, func           -1.871 ns, 296 endpoints  -1.783 ns, 256 endpoints
+first revision: endpoints outside the       45                        4
+loop and its metrics
+first revision: slew pins over the limit    0                         1 (1.002 ns)
+first revision: verdict                     OPEN, 28 passed           FAIL, 27 passed
+second revision: setup, slow, func          -1.966 ns, 321 endpoints  -1.788 ns, 268 endpoints
+second revision: endpoints outside the      70, worst -0.867 ns       16, worst -0.736 ns
+loop and its metrics
+second revision: slew pins over the limit   14                        0
+second revision: cells moved (limit 400)    18                        17
+second revision: verdict                    FAIL, 27 passed           FAIL, 27 passed
+hold, worst corner, both revisions          met                       met
+clock skew, slow, first and second [1]      0.512 and 0.513 ns        0.524 and 0.513 ns
+==========================================  ========================  ========================
+
+[1] ``make check-clocks``, on the layout and the flow's extracted parasitics.
+
+The hand-off views of both revisions were built (``make views``, ``make views-eco``): GDS, LEF, the
+netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each mode.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+DRC did not check density and treated the SRAM macros as black boxes. The trials beside the build shared
+the machine, so its stage times are not those of an idle machine. Commit 6581dbc, which resizes the weak
+buffer behind the slew miss, was not part of this build.
 
 Build of commit 023485e (release 1.1)
 -------------------------------------
@@ -49,7 +158,9 @@ the patched copy, gave SIGNOFF FAIL with 27 checks passed::
    fail slew/func/slow_1p08V_125C: 14 pins over; worst place38936/A 1.515 ns (at most 1), closure_diode_12/A 1.514 ns (at most 1)
 
 Slack fails on the add-compare-select loop and on the hold row, which nothing fails under any more, so
-the row was removed after the run. The patch's own paths pass. Equivalence with the resynthesized patched
+the row was removed after the run. The worst path is the loop's, but the patch's own paths also miss
+(31 endpoints of the canceller's window and weight at up to -0.87 ns, as the build of commit 87c5e8f
+above found). Equivalence with the resynthesized patched
 RTL, frozen, the goal on moved cells, routing, antennas, DRC (37 minutes), LVS, IR drop, the netlist
 against the RTL, the bench on both netlists and mutants passed. The own checks gave: the clock report
 passed (insertion 2.752 ns, skew 0.513 ns and SRAM lead 0.277 ns at the slow corner), scan shift passed
