@@ -60,6 +60,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 48   frozen (121e604) [8]    0.60     second closure pass on 49 [16]    -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 49   frozen (121e604) [8]    0.60     GDS, sign-off run (87c5e8f)       -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    1.211        Release builds
 50   late change on 49       0.60     GDS, sign-off run (87c5e8f)       -1.79 [6]  -296.0 [6]   0.05 [6]   \-        0    1.216        Release builds
+51   late change on 49       0.60     two-pass repair, partial sign-off -1.80 [6]  -292.2 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.

@@ -133,6 +133,42 @@ add-compare-select loop, 0.1 ns further than the first revision, and on 64 endpo
 the canceller's window among them, behind the weight), and meets every other target that these checks
 cover.
 
+Nets ahead of the patch
+-----------------------
+
+The release 1.2 build (commit 87c5e8f) showed that the patch's own paths miss setup: 13 registers of the
+canceller's window at up to -0.736 ns, on paths from the a-priori bank select ``apr_select[1]`` through
+three ``sg13g2_buf_1`` of the first revision (1.7 ns), the lane select and the weight's cells (about
+3 ns). The repair freed only the nets that the patch's cells touch, so the buffer chain stayed as it was.
+
+The repair now also frees every net on a failing path through a patch cell, except the nets that a
+register or macro drives, so that no first-revision register is resized. Run 51 ran both repair passes
+with this change on the routed change of that build, with its extraction of the change, six threads,
+and sign-off's extraction of the first pass for the second. The passes freed 19 and 12 such nets::
+
+   Closure ECO: 431 cells of the patch, 591 nets free for setup repair, 19 of them on failing paths through the patch (142 s)
+   PASS  electrical   19 of 19 items passed, 114 s
+   fail setup/func/slow_1p08V_125C: -1.8002 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 260 of 10961 endpoints miss, by 292.2 ns in all
+
+==============================================  ======================  ======================
+figure (sign-off, slow corner)                  build of 87c5e8f        run 51
+==============================================  ======================  ======================
+setup slack, failing endpoints                  -1.788 ns, 268          -1.800 ns, 260
+canceller window endpoints that miss            13, worst -0.736 ns     5, worst -0.158 ns
+total negative slack                            -296.0 ns               -292.2 ns
+hold slack                                      +0.052 ns               +0.050 ns
+electrical, routing, antennas, frozen           pass [1]                pass
+existing cells moved (limit 400)                17                      24
+==============================================  ======================  ======================
+
+[1] electrical failed on its stale pending row only.
+
+Four of the five window endpoints left start at ``enter_group[1]`` (-0.16 ns) and one at the bank select
+(-0.015 ns). The loop's worst path is 12 ps longer, on nets that the repair did not free. Run 51 was
+judged by sign-off's slack, electrical, routing, antenna, frozen and goals checks alone (goals measured
+the moved cells only, since the run made no other figure). The clock report, DRC, LVS, equivalence and
+IR drop were not run on it, and no ``make signoff`` has run with the change.
+
 Checks of the patch
 -------------------
 

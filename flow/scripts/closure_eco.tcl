@@ -302,6 +302,33 @@ if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set free_nets [$net getName] 1 }
     }
   }
+
+  # Free the first revision's nets on failing paths through the patch too, but not those of registers
+  # On the build of commit 87c5e8f the worst such path spent 1.7 ns in a sg13g2_buf_1 chain of the a-priori
+  # lane select ahead of the patch, and missed setup by 0.74 ns with only the patch's nets free.
+  set path_nets 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set path_insts {}
+    set through_patch 0
+    foreach pin [[$path_end path] pins] {
+      if {![regexp {^(.+)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name]} continue
+      lappend path_insts [list $inst_name $pin_name]
+      if {[dict exists $patch_cells $inst_name]} { set through_patch 1 }
+    }
+    if {!$through_patch} continue
+    foreach entry $path_insts {
+      lassign $entry inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $free_nets [$net getName]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} continue
+      dict set free_nets [$net getName] 1
+      incr path_nets
+    }
+  }
+
   set held_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} continue
@@ -320,7 +347,8 @@ if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
       lappend held_cells $inst
     }
   }
-  progress "[dict size $patch_cells] cells of the patch, [dict size $free_nets] nets free for setup repair"
+  progress "[dict size $patch_cells] cells of the patch, [dict size $free_nets] nets free for setup repair,\
+    $path_nets of them on failing paths through the patch"
   repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -max_passes $::env(CLOSURE_PATCH_SETUP_PASSES) -verbose
   foreach inst $held_cells { $inst setDoNotTouch 0 }

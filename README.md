@@ -113,10 +113,15 @@ and fast corners, the netlist, SPEF at each corner and the SDC of each mode)
 were built in that run by `make views` and `make views-eco`, and are build
 results, not committed. Every own check of both revisions passed.
 
-Commit 6581dbc resizes the weak buffer behind the first revision's slew
-miss. Run 48, the second closure pass run again with it on this build's
-first pass, passed electrical with setup unchanged. No `make signoff` has
-run at that commit yet.
+Two later commits change the closure script, and no `make signoff` has run
+with them yet. Commit 6581dbc resizes the weak buffer behind the first
+revision's slew miss. Run 48, the second closure pass run again with it on
+this build's first pass, passed electrical with setup unchanged. The commit
+after it lets the late change's repair free the first revision's nets on
+failing paths through the patch. Run 51, both repair passes run again on
+this build's routed change, cut the canceller's failing window endpoints
+from 13 to 5 and their worst slack from -0.74 to -0.16 ns, with 24 cells
+moved (runs/late_change_repair.rst).
 
 Release 1.1 (commit 023485e) and release 1.0 (commit 2a02162) are
 superseded (runs/release.rst). Release 1.1 missed setup by 1.87 ns in the
@@ -191,7 +196,7 @@ loop misses the core clock by 1.78 ns at the slow corner in the first
 revision and 1.79 ns in the second, and the restructurings of the RTL and the
 repairs tried so far did not close it (runs/loop_timing.rst). In the second
 revision 13 endpoints of the canceller's window miss setup by up to 0.74 ns
-behind the patch. The room around the late change's new cells is at 83.7%
+behind the patch (5 at up to 0.16 ns in run 51). The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
 The first revision's slew pin at 1.002 ns is fixed at commit 6581dbc in a
