@@ -115,7 +115,8 @@ Not run or not checked
 
 DRC did not check density and treated the SRAM macros as black boxes. The trials beside the build shared
 the machine, so its stage times are not those of an idle machine. Commit 6581dbc, which resizes the weak
-buffer behind the slew miss, was not part of this build.
+buffer behind the slew miss (run 48), and commit 64ccb62, which frees the nets ahead of the patch for the
+late change's repair (run 51), were not part of this build.
 
 Build of commit 023485e (release 1.1)
 -------------------------------------

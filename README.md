@@ -32,8 +32,9 @@ build folder empty at the start, which rebuilt the first revision from
 synthesis to GDS, ran the closure ECO in two passes, laid out the second
 revision on it, and built the views and ran both sign-off runs and every own
 check at that one commit, in one invocation. Later commits change the
-closure ECO's slew step, which a trial on the same layout measured but no
-such build has run yet (the last row of the first table).
+closure ECO's slew step and the late change's repair, which trials on the
+same layouts measured but no such build has run yet (the last row of the
+first table, and Release 1.2 below).
 
 ### First revision
 
