@@ -88,15 +88,15 @@ carried into the other clock domain through synchronizers. At power-up, hold
 both resets low for at least 200 ns with both clocks running. You may release
 them in either order. The block's ``clk`` tree has an insertion delay of at
 most 3.0 ns, as in the other receive blocks. On the first revision's layout
-of release 1.0, with extracted parasitics (``make check-clocks``), the ``clk``
+of release 1.2, with extracted parasitics (``make check-clocks``), the ``clk``
 sinks are reached between these times after the ``clk`` pin:
 
 =========  =================  ==============
 corner     sinks              register mean
 =========  =================  ==============
-slow       2.24 to 2.84 ns    2.51 ns
-typical    1.45 to 1.91 ns    1.64 ns
-fast       1.02 to 1.39 ns    1.16 ns
+slow       2.24 to 2.76 ns    2.51 ns
+typical    1.45 to 1.87 ns    1.64 ns
+fast       1.02 to 1.36 ns    1.16 ns
 =========  =================  ==============
 
 The Liberty views of the block carry these latencies.
