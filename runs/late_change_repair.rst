@@ -144,7 +144,9 @@ three ``sg13g2_buf_1`` of the first revision (1.7 ns), the lane select and the w
 The repair now also frees every net on a failing path through a patch cell, except the nets that a
 register or macro drives, so that no first-revision register is resized. Run 51 ran both repair passes
 with this change on the routed change of that build, with its extraction of the change, six threads,
-and sign-off's extraction of the first pass for the second. The passes freed 19 and 12 such nets::
+and sign-off's extraction of the first pass for the second. The script also had the buffer resizing of
+run 48 (runs/closure_setup_repair.rst), which resized two buffers in the first pass. The passes freed 19
+and 12 such nets::
 
    Closure ECO: 431 cells of the patch, 591 nets free for setup repair, 19 of them on failing paths through the patch (142 s)
    PASS  electrical   19 of 19 items passed, 114 s
