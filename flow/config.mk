@@ -137,6 +137,13 @@ export CLOSURE_PORT_BUFFER = sg13g2_buf_4
 export CLOSURE_SLEW_BUFFER = sg13g2_buf_4
 export CLOSURE_SLEW_NEAR = 0.9
 
+# A buffer of a chain on a failing setup path is taken out where the next buffer is no stronger and at most
+# 30 um away, about 5 fF of wire, and where the chain's end has 0.07 ns of hold slack a removed buffer,
+# about one sg13g2_buf_1 at the fast corner, plus 0.05 ns. Hold repair follows and mends any slow-corner
+# path that loses more.
+export CLOSURE_CHAIN_SPAN = 30
+export CLOSURE_CHAIN_HOLD = 0.07
+
 # The same stage repairs the late change's layout (make eco-repair) with the clock edits off, since the
 # change keeps the first revision's tree, and with setup repair held to the cells listed as added in the
 # change's report in place of the first revision's setup repair. A second pass on sign-off's extraction of

@@ -61,6 +61,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 49   frozen (121e604) [8]    0.60     GDS, sign-off run (87c5e8f)       -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    1.211        Release builds
 50   late change on 49       0.60     GDS, sign-off run (87c5e8f)       -1.79 [6]  -296.0 [6]   0.05 [6]   \-        0    1.216        Release builds
 51   late change on 49       0.60     two-pass repair, partial sign-off -1.80 [6]  -292.2 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
+52   frozen (121e604) [8]    0.60     two closure passes on 49 [18]     -1.55 [6]  -239.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -105,6 +106,10 @@ report alone.
 [17] from the placement of the build of commit 023485e (release 1.1), with the tree's buffers moved out
 of the room for the late change (run 46) or the room cleared to 35% at placement (run 47); trials, not
 adopted.
+
+[18] both closure passes with the removal of buffer chains on failing setup paths, on the base layout of
+run 49, judged by sign-off's slack, electrical, routing, antenna and clocks checks and the clock report
+alone.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

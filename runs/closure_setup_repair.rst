@@ -134,3 +134,71 @@ ran. DRC, LVS, equivalence and IR drop were not run on the trials. No ``make sig
 buffer resizing of run 48, and the second revision was not laid out on run 48. Runs 37 and 41 were run
 stage by stage with the same settings as the two-pass target, which was first run afterwards. Other OpenROAD jobs shared the
 machine during the trials, so their run times are not comparable.
+
+Buffer chains
+-------------
+
+The worst path of the build of commit 87c5e8f (``previous_rotate[15]`` to ``previous_rotate[20]``,
+-1.783 ns) passes nine ``sg13g2_buf_1`` in a row, each with a single load, from ``rebuffer48446`` to
+``place32884``. They lie within 20 um of each other and of the gates at both ends, so they carry no wire
+and drive no other load, and they take 1.07 ns::
+
+     2   11.3730    0.2079    0.2677    6.5315 ^ _200288_/Y (sg13g2_xnor2_1)
+     1    3.5599    0.0449    0.1753    6.7068 ^ rebuffer48446/X (sg13g2_buf_1)
+     ...
+     1    5.3884    0.0489    0.1108    7.6005 ^ place32884/X (sg13g2_buf_1)
+     1   17.0189    0.2525    0.2865    7.8870 ^ _200671_/X (sg13g2_xor2_1)
+
+The first pass's setup repair made these eight ``rebuffer`` cells (the names above 48,146 are the
+closure's). The base layout has 918 ``rebuffer`` cells, 191 of them in such chains, and the first pass
+left 1,261 and 347. Setup repair cannot take them out, since it runs with buffer removal off to keep the
+port and slew buffers.
+
+The closure stage now removes chains on failing setup paths, once ahead of the setup repair and once after
+it. A buffer goes where it drives a single buffer that is no stronger and at most 30 um away
+(``CLOSURE_CHAIN_SPAN``), so that a chain that steps up towards a large load keeps its steps, and the
+last buffer of every chain stays. A chain is held where the hold slack at its end is less than 0.07 ns a
+removed buffer plus 0.05 ns (``CLOSURE_CHAIN_HOLD``). Ports' buffers, clock nets and dont_touch cells
+are left alone.
+
+Two trials failed first. Removing whole chains, the last buffer too, left an ``xnor2_1`` driving a
+``buf_16`` through 156 fF and took the estimate from -1.76 to -2.79 ns. Removing all but the last buffer
+ended at the same figure, since the removed buffers stepped up in strength. The rule above came from these.
+A net that setup repair had made and the second removal then changed got no global-route guides, so the
+detailed router skipped it and sign-off's parasitics check found it open (``net48497``). Reconnecting its
+pins in another incremental round did not bring it back, so the stage now moves the pins of such a net to a
+new net of the same name before that round, and stops if any net is still without guides.
+
+Run 52 ran both closure passes with these changes on the base layout of the build of commit 87c5e8f, with
+that build's extraction of the base, sign-off's extraction of the first pass for the second, and six
+threads::
+
+   Closure ECO: 235 buffers of 92 chains on failing paths removed, 0 chains held for hold, setup -1.822 ns (147 s)
+   Closure ECO: 187 buffers of 62 chains on failing paths removed, 1 chains held for hold, setup -1.602 ns (281 s)
+   Closure ECO: 1 nets without guides routed again (303 s)
+   PASS  electrical   19 of 19 items passed, 108 s
+   FAIL  slack        38 of 39 items passed, 109 s
+           fail setup/func/slow_1p08V_125C: -1.5473 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[11]$_DFF_P_/D; 248 of 10955 endpoints miss, by 239.9 ns in all
+   PASS  clocks       16 of 16 items passed, 199 s
+   PASS  routing      6 of 6 items passed, 300 s
+
+=============================================  ======================  ======================
+figure (sign-off, slow corner)                 build of 87c5e8f        run 52
+=============================================  ======================  ======================
+setup slack, failing endpoints                 -1.783 ns, 256          -1.547 ns, 248
+total negative slack                           -287.9 ns               -239.9 ns
+compare-select endpoints, worst                197, -1.783 ns          196, -1.547 ns
+relative-metric endpoints, worst               55, -0.800 ns           48, -0.815 ns
+other endpoints, worst                         4, -0.229 ns            4, -0.238 ns
+hold, electrical, routing, antennas, clocks    pass                    pass
+clock skew, insertion, SRAM lead [1]           0.585, 2.863,           0.582, 2.860,
+                                               0.290 ns                0.289 ns
+=============================================  ======================  ======================
+
+[1] ``make check-clocks`` on sign-off's extraction of each layout. The release builds read the flow's own
+extraction, on which the build of commit 87c5e8f gave 0.524, 2.763 and 0.269 ns.
+
+The new worst path has no chain. Its 9.04 ns from the clock pin are the loop's logic, with single
+isolating buffers of repair along it. Run 52 was judged by sign-off's slack, electrical, routing, antenna,
+clocks and parasitics checks and the clock report alone. DRC, LVS, equivalence and IR drop were not run,
+and the second revision was not laid out on it.

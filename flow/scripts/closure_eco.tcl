@@ -261,6 +261,82 @@ dict for {net_name net} $slew_nets {
 }
 progress "[dict size $slew_nets] nets over the slew limit, $slew_buffers drivers buffered, $slew_resized buffers resized"
 
+# Take out buffer chains on failing setup paths
+# Setup repair leaves strings of single-load buffers that serve no load and no wire, such as nine sg13g2_buf_1
+# within 20 um and 1.07 ns on the loop's worst path of the build of commit 87c5e8f. Where the chain's last
+# buffer misses setup, a buffer that drives one no stronger than itself within CLOSURE_CHAIN_SPAN um is
+# removed, if the chain's output keeps hold slack for CLOSURE_CHAIN_HOLD ns a removed buffer and 0.05 ns more.
+# The last buffer still drives the chain's loads, and a chain that grows in strength towards a large load
+# keeps its steps. Buffers at ports, on clock nets and under dont_touch stay.
+proc chain_buffer {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { return 0 }
+  }
+  return 1
+}
+proc remove_buffer_chains {} {
+  set next {}
+  set has_previous {}
+  foreach inst [$::block getInsts] {
+    if {![chain_buffer $inst]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![chain_buffer $load]} continue
+    dict set next [$inst getName] [$load getName]
+    dict set has_previous [$load getName] 1
+  }
+  set removed {}
+  set chains 0
+  set held 0
+  foreach first [dict keys $next] {
+    if {[dict exists $has_previous $first]} continue
+    set members [list $first]
+    set last $first
+    while {[dict exists $next $last]} {
+      set last [dict get $next $last]
+      lappend members $last
+    }
+    set output [get_pins $last/X]
+    if {[get_property $output slack_max] >= 0.0} continue
+
+    # Keep a buffer that drives a stronger one, or one far away
+    set delays {}
+    foreach this [lrange $members 0 end-1] that [lrange $members 1 end] {
+      set this_inst [$::block findInst $this]
+      set that_inst [$::block findInst $that]
+      regexp {_(\d+)$} [[$this_inst getMaster] getName] -> this_strength
+      regexp {_(\d+)$} [[$that_inst getMaster] getName] -> that_strength
+      lassign [$this_inst getLocation] this_x this_y
+      lassign [$that_inst getLocation] that_x that_y
+      set span [expr {(abs($this_x - $that_x) + abs($this_y - $that_y)) / double($::dbu)}]
+      if {$that_strength <= $this_strength && $span <= $::env(CLOSURE_CHAIN_SPAN)} {
+        lappend delays $this
+      }
+    }
+    if {![llength $delays]} continue
+    incr chains
+    if {[get_property $output slack_min] < $::env(CLOSURE_CHAIN_HOLD) * [llength $delays] + 0.05} {
+      incr held
+      continue
+    }
+    lappend removed {*}$delays
+  }
+
+  # remove_buffers strips every buffer when given no name
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  progress "[llength $removed] buffers of $chains chains on failing paths removed, $held chains held for hold,\
+    setup [worst_slack max slow] ns"
+}
+
 # Repair setup on the extracted parasitics
 # The clock tree cells are held, and no buffer is taken out, so that the port and slew buffers above stay.
 # Nets that the repair changes are judged on the placement estimate until sign-off extracts them. It runs on
@@ -276,8 +352,10 @@ if {$::env(CLOSURE_PATCH_CHANGES) eq "" && $::env(CLOSURE_SETUP_REPAIR)} {
     }
   }
   set_dont_touch $clock_cells
+  remove_buffer_chains
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_passes $::env(CLOSURE_SETUP_PASSES) -skip_buffer_removal -verbose
+  remove_buffer_chains
   unset_dont_touch $clock_cells
   progress "setup repaired with [llength $clock_cells] clock cells held, setup [worst_slack max slow] ns,\
     [llength [failing_ends max]] endpoints miss"
@@ -452,6 +530,45 @@ progress "[dict size $touched] nets touched, $rerouted wires removed"
 # Route the touched nets
 global_route -end_incremental -allow_congestion -verbose
 progress "incremental global routing ended"
+
+# Route again every net that global routing left without guides
+# On run 52 a net that setup repair had made and the chain removal then changed got no guides, so the
+# detailed router skipped it and sign-off found it open. Reconnecting its pins did not bring it back to the
+# global router, so its pins are moved to a new net of the same name for another incremental round.
+proc unguided_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+set unguided [unguided_nets]
+if {[llength $unguided]} {
+  global_route -start_incremental
+  foreach net $unguided {
+    set name [$net getName]
+    $net rename "${name}_unguided"
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+  }
+  global_route -end_incremental -allow_congestion -verbose
+  set left [unguided_nets]
+  if {[llength $left]} {
+    error "Closure ECO: [llength $left] nets without guides, such as [[lindex $left 0] getName]"
+  }
+}
+progress "[llength $unguided] nets without guides routed again"
 
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt]
