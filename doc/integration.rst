@@ -88,7 +88,7 @@ carried into the other clock domain through synchronizers. At power-up, hold
 both resets low for at least 200 ns with both clocks running. You may release
 them in either order. The block's ``clk`` tree has an insertion delay of at
 most 3.0 ns, as in the other receive blocks. On the first revision's layout
-of release 1.2, with extracted parasitics (``make check-clocks``), the ``clk``
+of release 1.3, with extracted parasitics (``make check-clocks``), the ``clk``
 sinks are reached between these times after the ``clk`` pin:
 
 =========  =================  ==============
@@ -115,17 +115,19 @@ Scan
 ----
 
 Scan is full, with nine chains. Chain 8 holds the ``pclk`` flops and chains 0
-to 7 the ``clk`` flops, so no chain crosses a clock domain. The chain lengths
-are added to the table when scan has been inserted.
+to 7 the ``clk`` flops, so no chain crosses a clock domain. The lengths below
+are those of release 1.3, traced by ``make check-scan`` on each revision's
+final netlist. The second revision's new flops join chains 3 and 8.
 
-=======  ========  ========================  ===================
-chain    clock     ports                     length
-=======  ========  ========================  ===================
-0 to 7   ``clk``   ``scan_in[7:0]``,         after scan insertion
-                   ``scan_out[7:0]``
-8        ``pclk``  ``scan_in[8]``,           after scan insertion
+=======  ========  ========================  ==============================  ==============
+chain    clock     ports                     length, first revision          second
+=======  ========  ========================  ==============================  ==============
+0 to 7   ``clk``   ``scan_in[7:0]``,         611, 611, 610, 611, 611, 610,   611, 611, 610,
+                   ``scan_out[7:0]``         611, 610                        613, 611, 610,
+                                                                             611, 610
+8        ``pclk``  ``scan_in[8]``,           52                              53
                    ``scan_out[8]``
-=======  ========  ========================  ===================
+=======  ========  ========================  ==============================  ==============
 
 To shift, drive ``test_mode`` and ``scan_en`` high and run both clocks at
 25 MHz or less. ``scan_en`` also opens every clock gate in the block. While

@@ -202,3 +202,8 @@ The new worst path has no chain. Its 9.04 ns from the clock pin are the loop's l
 isolating buffers of repair along it. Run 52 was judged by sign-off's slack, electrical, routing, antenna,
 clocks and parasitics checks and the clock report alone. DRC, LVS, equivalence and IR drop were not run,
 and the second revision was not laid out on it.
+
+The build of commit 1777998 (release 1.3, runs/release.rst) ran the same two passes on eight threads
+and repeated run 52's sign-off figures to the digit. In that build every sign-off check of the first
+revision but setup passed, DRC, LVS, equivalence and IR drop included, and the second revision was laid
+out on it and missed setup by 1.570 ns.

@@ -2,11 +2,129 @@ Release builds
 ==============
 
 Each build below is ``make signoff`` in a fresh clone of the repository, with its build folder empty at
-the start. The run rebuilds the first revision from synthesis to GDS, runs the closure ECO on it, builds
+the start, but for the build of commit 1777998, whose start is given in its section. The run rebuilds the first revision from synthesis to GDS, runs the closure ECO on it, builds
 the hand-off views, and lays out the second revision on that layout, then runs both sign-off
 configurations and every own check of both revisions. Release 1.0 is the first of them, the build of
 commit 0e0dcad the first that did all of this in one invocation at one commit, the build of commit
-023485e is release 1.1, and the build of commit 87c5e8f is release 1.2.
+023485e is release 1.1, and the build of commit 87c5e8f is release 1.2. The build of commit 7ec324b
+repeated release 1.2 with two script fixes. Release 1.3 is the build of commit 1777998, which took its
+routed base layout from the build of commit 7ec324b.
+
+Build of commit 1777998 (release 1.3)
+-------------------------------------
+
+The build of commit 1777998 adds the closure's removal of buffer chains on failing setup paths (run 52,
+runs/closure_setup_repair.rst). ``make signoff`` ran in a fresh clone from 03:51. Its build folder held
+only the routed base layout of the build of commit 7ec324b (results, logs, reports and objects of the
+``base`` variant), copied in before the run, since no input of synthesis, placement, the clock tree or
+routing differs between the two commits. The flow therefore found the base up to date and only wrote its
+merged GDS again, and everything from the closure on was built in this run. The closure was written at
+04:19.
+
+First revision
+~~~~~~~~~~~~~~
+
+The first closure pass removed 235 chain buffers ahead of its setup repair and 187 after it, and the flow's
+setup on sign-off's parasitics went from -1.757 ns to -1.602 ns. It added 12 cells and 20 diodes and
+rerouted 1,870 nets, and routed one net again that had been left without guides. The second pass added 6
+cells and rerouted 47 nets. The result repeats run 52 to the digit, which ran on six threads where the
+build ran on eight. ``signoff run signoff/aegirine_eq.toml -j 8 --record`` gave SIGNOFF OPEN, with 28
+checks passed and setup the only open item::
+
+   fail setup/func/slow_1p08V_125C: -1.5473 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[11]$_DFF_P_/D; 248 of 10955 endpoints miss, by 239.9 ns in all
+   SIGNOFF OPEN aegirine_eq (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup misses by 1.547 ns at the slow corner, 0.236 ns less than release 1.2. Of the 248 failing endpoints,
+196 are registers of the compare-select array and 48 the relative metrics behind it, and 4 lie outside
+them (the correlator sums ``correlation[153]`` and ``correlation[171]`` at -0.238 and -0.048 ns, and the
+branch metrics ``branch[318]`` and ``branch[274]`` at -0.205 and -0.169 ns), as in release 1.2.
+Hold is met with 0.053 ns at the fast corner. Electrical, routing, antennas, DRC (39 minutes), LVS, IR
+drop (0.10% on VDD and 0.13% on VSS) and the rest passed. The own checks passed: the clock report
+(insertion 2.760 ns, skew 0.521 ns and SRAM lead 0.095 to 0.269 ns at the slow corner; insertion 1.867
+and 1.360 ns, skew 0.413 and 0.336 ns at the typical and fast corners), scan shift through chains of 611,
+611, 610, 611, 611, 610, 611, 610 and 52 flops, idle standard-cell power at 5.5% of full load, and the
+four-state simulation.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The late change copied and placed 428 new cells on the new first revision, with the worst 40 um bin around
+them at 83.7%, as before. The first repair pass took the flow's setup from -2.656 ns to -1.580 ns and
+added 49 cells, and the second added 5. ``signoff run signoff/aegirine_eq_eco.toml -j 6 --record``, from
+the patched copy, gave SIGNOFF OPEN with 28 checks passed::
+
+   fail setup/func/slow_1p08V_125C: -1.5696 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[11]$_DFF_P_/D; 259 of 10961 endpoints miss, by 245.3 ns in all
+   SIGNOFF OPEN aegirine_eq_eco (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+
+Setup misses by 1.570 ns, 0.022 ns more than the first revision. Of the 259 failing endpoints, 246 are
+the loop's and its relative metrics'. Eight are registers of the canceller's symbol window at up to
+-0.259 ns, six of them on paths from ``u_trellis.enter_group[1]`` and two from
+``u_trellis.word_pending[1]``. Five are the first revision's four correlator and branch-metric sums (up to
+-0.281 ns) and the loader's ``in_ready`` (-0.012 ns). The change moved 23 existing cells (limit 400), and
+hold (0.053 ns at the fast corner), electrical, frozen, equivalence with the resynthesized patched RTL,
+routing, antennas, DRC (40 minutes), LVS, the netlist against the RTL and IR drop (0.10% on VDD, 0.14% on
+VSS) passed. The own checks passed: the clock report (insertion 2.760 ns, skew 0.521 ns and SRAM lead
+0.086 to 0.274 ns at the slow corner), scan shift through chains of 611, 611, 610, 613, 611, 610, 611, 610
+and 53 flops, idle standard-cell power at 5.4% of full load, and the four-state simulation.
+
+==========================================  ========================  ========================
+figure                                      build of 87c5e8f          build of 1777998
+                                            (release 1.2)             (release 1.3)
+==========================================  ========================  ========================
+first revision: setup, slow, func           -1.783 ns, 256 endpoints  -1.547 ns, 248 endpoints
+first revision: total negative slack        -287.9 ns                 -239.9 ns
+first revision: slew pins over the limit    1 (1.002 ns)              0
+first revision: verdict                     FAIL, 27 passed           OPEN, 28 passed
+second revision: setup, slow, func          -1.788 ns, 268 endpoints  -1.570 ns, 259 endpoints
+second revision: window endpoints           13, worst -0.736 ns       8, worst -0.259 ns
+second revision: verdict                    FAIL, 27 passed           OPEN, 28 passed
+existing cells moved by the late change     17                        23
+clock insertion, skew, first revision       2.763, 0.524 ns           2.760, 0.521 ns
+==========================================  ========================  ========================
+
+Run 57 tried the late change's repair with the nets of first-revision registers on failing paths through
+the patch freed as well, the registers themselves held with dont_touch, on this build's routed change
+with its extraction and six threads. The repair freed one such register's net and changed nothing, and
+sign-off's timing was the same to the digit (-1.5696 ns, 259 endpoints, the same window endpoints), so the
+change was not kept.
+
+Build of commit 7ec324b
+-----------------------
+
+The build of commit 7ec324b has the closure's resizing of weak buffers near the slew limit (commit 6581dbc,
+run 48) and the late change's repair that frees first-revision nets on failing paths through the patch
+(commit 64ccb62, run 51). ``make signoff`` started at 01:49 in a fresh clone with its build folder empty.
+The routed base layout was written at 02:48 and has the same MD5 sum as the builds of commits 87c5e8f,
+023485e and 0e0dcad. The closure was written at 03:19 and the second revision's repair at 04:08. Trials
+of the closure ran beside it on up to six more threads, and the build of commit 1777998 started beside
+it at 03:51. No file of the clone was changed during the run.
+
+The first revision repeats release 1.2 to the digit in setup (-1.783 ns, 256 endpoints, -287.9 ns in
+all), hold, the clock report (insertion 2.763 ns, skew 0.524 ns, SRAM lead 0.092 to 0.269 ns at the slow
+corner) and the scan chains. The slew pin of release 1.2 is gone, since the second pass now resizes the
+``sg13g2_buf_1`` that drove it, and setup is the only open item::
+
+   Closure ECO: net net48267 of sg13g2_buf_1 fanout48277 resized to sg13g2_buf_4
+   PASS  electrical   19 of 19 items passed, 176 s
+   SIGNOFF OPEN aegirine_eq (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The second revision is open on setup alone as well::
+
+   Closure ECO: 431 cells of the patch, 595 nets free for setup repair, 26 of them on failing paths through the patch (160 s)
+   fail setup/func/slow_1p08V_125C: -1.8038 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[20]$_DFF_P_/D; 264 of 10961 endpoints miss, by 292.3 ns in all
+   SIGNOFF OPEN aegirine_eq_eco (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+
+Of its 264 failing endpoints, 252 are the loop's and its relative metrics', 9 are registers of the
+canceller's symbol window at up to -0.208 ns, where release 1.2 had 13 at up to -0.736 ns, and 3 are
+correlator and branch-metric sums at up to -0.301 ns. Four window paths start at
+``u_trellis.word_pending[1]`` (up to -0.208 ns) and five at ``u_trellis.enter_group[1]`` (up to
+-0.069 ns), both first-revision registers whose nets the repair still holds. Run 51, on
+release 1.2's routed change, had left 5 window endpoints at up to -0.158 ns. The build's change starts
+from its own first revision, whose layout differs from release 1.2's in the resized buffer, so the repair
+met different paths. The change moved 22 existing cells (limit 400), and hold (0.052 ns at the fast corner),
+electrical, frozen, equivalence, routing, antennas, DRC, LVS and IR drop (0.14%) passed. The own checks of
+both revisions passed, with the second revision's clock report at 2.757 ns insertion, 0.518 ns skew and
+0.080 to 0.274 ns of SRAM lead, and idle power at 5.4% of full load in both.
 
 Build of commit 87c5e8f (release 1.2)
 -------------------------------------
