@@ -9,9 +9,9 @@ h5), and trades 6-bit soft values with the channel decoder for up to six
 iterations. It is delivered in two revisions: the first, and a second that
 adds the late change (a-priori values weighted by 3/4 from the second
 iteration, under CTRL bit 11) as a script on the first revision's routed
-layout. Release 1.3 holds both revisions. The block is not signed off: the
-add-compare-select loop misses the core clock at the slow corner, which is
-the only open item of either revision's sign-off run, and the tables below
+layout. Release 1.3 holds both revisions. The block is not signed off:
+setup at the slow corner is the only open item of either revision's sign-off
+run, and it is missed mostly in the add-compare-select loop. The tables below
 say what is met.
 
 ![Routed block](runs/layout.png)
