@@ -144,6 +144,12 @@ export CLOSURE_SLEW_NEAR = 0.9
 export CLOSURE_CHAIN_SPAN = 30
 export CLOSURE_CHAIN_HOLD = 0.07
 
+# After setup repair, a net on a failing setup path whose load sees more than 0.3 ns of slew gets a
+# sg13g2_buf_4 beside its driver, and a sg13g2_buf_8 above 0.6 ns. A sg13g2_o21ai_1 into 40 fF takes about
+# 0.35 ns with a 0.4 ns edge, which also lengthens the next gate's delay and the flop's setup.
+export CLOSURE_SETUP_SLEW = 0.3
+export CLOSURE_SETUP_STRONG_BUFFER = sg13g2_buf_8
+
 # The same stage repairs the late change's layout (make eco-repair) with the clock edits off, since the
 # change keeps the first revision's tree, and with setup repair held to the cells listed as added in the
 # change's report in place of the first revision's setup repair. A second pass on sign-off's extraction of

@@ -337,6 +337,60 @@ proc remove_buffer_chains {} {
     setup [worst_slack max slow] ns"
 }
 
+# Buffer the weak drivers of slow nets on failing setup paths
+# Setup repair leaves gates of one strength driving long wires on failing paths, such as a sg13g2_nor3_2 into
+# 57 fF at a 0.58 ns slew on the correlator's worst path of the build of commit 1777998, 0.55 ns and another
+# 0.49 ns of setup at the flop. Where a load on such a path sees more than CLOSURE_SETUP_SLEW ns, a logic
+# cell's net gets a buffer beside the cell, which takes the wire, and a buffer weaker than that is resized.
+# A load slower than twice the figure gets the next stronger buffer. It runs after setup repair, which would
+# otherwise judge the driver's stub by the whole extracted wire.
+proc buffer_slow_nets {path_ends} {
+  set nets {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} continue
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $::env(CLOSURE_SETUP_SLEW)} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set name [get_full_name $net]
+      if {![dict exists $nets $name] || [lindex [dict get $nets $name] 1] < $slew} {
+        dict set nets $name [list $net $slew]
+      }
+    }
+  }
+  set buffered 0
+  set resized 0
+  dict for {name entry} $nets {
+    lassign $entry net slew
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    set buffer $::env(CLOSURE_SLEW_BUFFER)
+    if {$slew > 2.0 * $::env(CLOSURE_SETUP_SLEW)} { set buffer $::env(CLOSURE_SETUP_STRONG_BUFFER) }
+    regexp {_(\d+)$} $buffer -> buffer_strength
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
+      if {$strength < $buffer_strength} {
+        replace_cell [$inst getName] $buffer
+        incr resized
+        puts "Closure ECO: slow net $name of $master [$inst getName] resized to $buffer"
+      }
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [middle [list $driver]] x y
+    insert_buffer -buffer_cell $buffer -load_pins $loads \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name setup_slew -net_name setup_slew_net
+    incr buffered
+    puts "Closure ECO: slow net $name of $master [$inst getName] at [format %.3f $slew] ns given a $buffer"
+  }
+  progress "[dict size $nets] slow nets on failing setup paths, $buffered drivers buffered, $resized buffers resized,\
+    setup [worst_slack max slow] ns"
+}
+
 # Repair setup on the extracted parasitics
 # The clock tree cells are held, and no buffer is taken out, so that the port and slew buffers above stay.
 # Nets that the repair changes are judged on the placement estimate until sign-off extracts them. It runs on
@@ -356,6 +410,7 @@ if {$::env(CLOSURE_PATCH_CHANGES) eq "" && $::env(CLOSURE_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_passes $::env(CLOSURE_SETUP_PASSES) -skip_buffer_removal -verbose
   remove_buffer_chains
+  buffer_slow_nets [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   unset_dont_touch $clock_cells
   progress "setup repaired with [llength $clock_cells] clock cells held, setup [worst_slack max slow] ns,\
     [llength [failing_ends max]] endpoints miss"
@@ -431,6 +486,18 @@ if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
     -max_passes $::env(CLOSURE_PATCH_SETUP_PASSES) -verbose
   foreach inst $held_cells { $inst setDoNotTouch 0 }
   foreach net $held_nets { $net setDoNotTouch 0 }
+
+  # Buffer the slow nets of failing paths through the patch
+  set patch_paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {^(.+)/[^/]+$} [get_full_name $pin] -> inst_name] && [dict exists $patch_cells $inst_name]} {
+        lappend patch_paths $path_end
+        break
+      }
+    }
+  }
+  buffer_slow_nets $patch_paths
   progress "setup of the patch repaired, setup [worst_slack max slow] ns"
 }
 
