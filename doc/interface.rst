@@ -9,36 +9,36 @@ and is otherwise the same at every port and register (see Second revision).
 Ports
 -----
 
-==================  =====  ======  =====  ==============================================
-port                dir    width   clock  description
-==================  =====  ======  =====  ==============================================
-``clk``             in     1              core clock, 117 MHz
-``rst_n``           in     1       async  core reset, active low
-``pclk``            in     1              APB clock, 52 MHz, asynchronous to ``clk``
-``presetn``         in     1       async  APB reset, active low
-``smp_valid``       in     1       clk    sample stream valid
-``smp_ready``       out    1       clk    sample stream ready
-``smp_data``        in     32      clk    sample stream data
-``apr_valid``       in     1       clk    a-priori stream valid (from the decoder)
-``apr_ready``       out    1       clk    a-priori stream ready
-``apr_data``        in     64      clk    a-priori stream data
-``ext_valid``       out    1       clk    extrinsic stream valid (to the decoder)
-``ext_ready``       in     1       clk    extrinsic stream ready
-``ext_data``        out    64      clk    extrinsic stream data
-``apb_psel``        in     1       pclk   APB3 select
-``apb_penable``     in     1       pclk   APB3 enable
-``apb_pwrite``      in     1       pclk   APB3 write
-``apb_paddr``       in     12      pclk   APB3 byte address
-``apb_pwdata``      in     32      pclk   APB3 write data
-``apb_prdata``      out    32      pclk   APB3 read data
-``apb_pready``      out    1       pclk   APB3 ready
-``apb_pslverr``     out    1       pclk   APB3 error
-``irq``             out    1       pclk   interrupt, active high level
-``test_mode``       in     1       static test mode, 0 in functional use
-``scan_en``         in     1       static scan shift enable, 0 in functional use
-``scan_in``         in     9              scan chain inputs, chain 8 on ``pclk``
-``scan_out``        out    9              scan chain outputs, chain 8 on ``pclk``
-==================  =====  ======  =====  ==============================================
+==================  =====  ======  ======  ==============================================
+port                dir    width   clock   description
+==================  =====  ======  ======  ==============================================
+``clk``             in     1               core clock, 117 MHz
+``rst_n``           in     1       async   core reset, active low
+``pclk``            in     1               APB clock, 52 MHz, asynchronous to ``clk``
+``presetn``         in     1       async   APB reset, active low
+``smp_valid``       in     1       clk     sample stream valid
+``smp_ready``       out    1       clk     sample stream ready
+``smp_data``        in     32      clk     sample stream data
+``apr_valid``       in     1       clk     a-priori stream valid (from the decoder)
+``apr_ready``       out    1       clk     a-priori stream ready
+``apr_data``        in     64      clk     a-priori stream data
+``ext_valid``       out    1       clk     extrinsic stream valid (to the decoder)
+``ext_ready``       in     1       clk     extrinsic stream ready
+``ext_data``        out    64      clk     extrinsic stream data
+``apb_psel``        in     1       pclk    APB3 select
+``apb_penable``     in     1       pclk    APB3 enable
+``apb_pwrite``      in     1       pclk    APB3 write
+``apb_paddr``       in     12      pclk    APB3 byte address
+``apb_pwdata``      in     32      pclk    APB3 write data
+``apb_prdata``      out    32      pclk    APB3 read data
+``apb_pready``      out    1       pclk    APB3 ready
+``apb_pslverr``     out    1       pclk    APB3 error
+``irq``             out    1       pclk    interrupt, active high level
+``test_mode``       in     1       static  test mode, 0 in functional use
+``scan_en``         in     1       static  scan shift enable, 0 in functional use
+``scan_in``         in     9               scan chain inputs, chain 8 on ``pclk``
+``scan_out``        out    9               scan chain outputs, chain 8 on ``pclk``
+==================  =====  ======  ======  ==============================================
 
 Streams
 -------

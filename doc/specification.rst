@@ -329,10 +329,10 @@ Li(n))``. The first iteration is unchanged, since its a-priori values are taken
 as zero, and known symbols keep a-priori values of zero. The move reads the
 written-back extrinsic triples without the weight.
 
-=====  =====  =====  =====  =====  =====  =====  =====
-``L``  -32    -31    -3     -1     1      3      31
-``Li`` -24    -23    -2     0      0      2      23
-=====  =====  =====  =====  =====  =====  =====  =====
+======  =====  =====  =====  =====  =====  =====  =====
+``L``   -32    -31    -3     -1     1      3      31
+``Li``  -24    -23    -2     0      0      2      23
+======  =====  =====  =====  =====  =====  =====  =====
 
 The weight is applied before a value of -32 is read as -31. Because the intake
 stores -32 as -31, only -31 to 31 reach it from the stream, and the weighted

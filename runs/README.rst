@@ -54,19 +54,23 @@ run  RTL                     density  stage reached                     WNS (ns)
 42   frozen (121e604) [8]    0.60     two-pass closure on 33's base     -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 43   frozen (121e604) [8]    0.60     GDS, sign-off run (023485e)       -1.87 [6]  -291.3 [6]   0.03 [6]   \-        0    1.205        Release builds
 44   late change on 43       0.60     GDS, sign-off run (023485e)       -1.97 [6]  -315.2 [6]   0.05 [6]   \-        0    1.210        Release builds
-45   late change on 39       0.60     two-pass repair, partial sign-off -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
+45   late change on 39       0.60     two-pass repair, sign-off subset  -1.97 [6]  -309.8 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 46   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -1.41 [3]  \-           -0.01 [3]  \-        \-   \-           Room for the late change
 47   frozen (121e604) [8]    0.60     clock tree and its repair [17]    -2.05 [3]  \-           -0.04 [3]  \-        \-   \-           Room for the late change
 48   frozen (121e604) [8]    0.60     second closure pass on 49 [16]    -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 49   frozen (121e604) [8]    0.60     GDS, sign-off run (87c5e8f)       -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    1.211        Release builds
 50   late change on 49       0.60     GDS, sign-off run (87c5e8f)       -1.79 [6]  -296.0 [6]   0.05 [6]   \-        0    1.216        Release builds
-51   late change on 49       0.60     two-pass repair, partial sign-off -1.80 [6]  -292.2 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
+51   late change on 49       0.60     two-pass repair, sign-off subset  -1.80 [6]  -292.2 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 52   frozen (121e604) [8]    0.60     two closure passes on 49 [18]     -1.55 [6]  -239.9 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
 53   frozen (121e604) [8]    0.60     GDS, sign-off run (7ec324b)       -1.78 [6]  -287.9 [6]   0.05 [6]   \-        0    1.211        Release builds
 54   late change on 53       0.60     GDS, sign-off run (7ec324b)       -1.80 [6]  -292.3 [6]   0.05 [6]   \-        0    1.215        Release builds
 55   frozen (121e604) [8]    0.60     GDS, sign-off run (1777998) [19]  -1.55 [6]  -239.9 [6]   0.05 [6]   \-        0    1.207        Release builds
 56   late change on 55       0.60     GDS, sign-off run (1777998)       -1.57 [6]  -245.3 [6]   0.05 [6]   \-        0    1.212        Release builds
-57   late change on 55       0.60     two-pass repair, partial sign-off -1.57 [6]  -245.3 [6]   0.05 [6]   \-        0    \-           Release builds
+57   late change on 55       0.60     two-pass repair, sign-off subset  -1.57 [6]  -245.3 [6]   0.05 [6]   \-        0    \-           Release builds
+58   frozen (121e604) [8]    0.60     two closure passes on 53 [20]     -1.46 [6]  -219.1 [6]   0.05 [6]   \-        0    \-           Closure ECO with setup repair
+59   frozen (121e604) [8]    0.60     closure pass 1 on 53 [21]         -1.95      \-           \-         \-        \-   \-           Closure ECO with setup repair
+60   frozen (121e604) [8]    0.60     two closure passes on 53 [20]     -1.47 [6]  -223.2 [6]   \-         \-        \-   \-           Closure ECO with setup repair
+61   late change on 58       0.60     repair pass 1 on 58 [22]          -1.53      \-           \-         \-        \-   \-           Closure ECO with setup repair
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -118,6 +122,16 @@ alone.
 
 [19] from the routed base layout of run 53, copied into the build folder, since no input of the base
 stages changed between the two commits; everything from the closure on was built in the run.
+
+[20] both closure passes with the buffering of slow nets on failing setup paths (run 60 also with the
+removal of lone buffers), on the base layout of run 53 with that build's extraction, judged by sign-off's
+slack, electrical, routing, antenna, clocks and parasitics checks and the clock report alone.
+
+[21] stopped in the first closure pass, with the stage's own setup on the extracted parasitics of the
+base.
+
+[22] the late change's layout on run 58 and the first of its two repair passes, with the stage's own
+setup; the machine that ran it was lost in the second pass.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

@@ -207,3 +207,65 @@ The build of commit 1777998 (release 1.3, runs/release.rst) ran the same two pas
 and repeated run 52's sign-off figures to the digit. In that build every sign-off check of the first
 revision but setup passed, DRC, LVS, equivalence and IR drop included, and the second revision was laid
 out on it and missed setup by 1.570 ns.
+
+Slow nets on failing paths
+--------------------------
+
+After run 52 the worst paths outside the loop ended in gates of one strength driving long wires. Read with
+sign-off's slow-corner extraction of the build of commit 1777998 (release 1.3), the path to the correlator
+sum ``correlation[153]`` ends in a ``sg13g2_nor3_2`` that drives 57 fF at a 0.584 ns slew, which takes
+0.548 ns in the gate and leaves 0.492 ns of setup at the flop. The path to ``branch[318]`` passes
+``sg13g2_o21ai_1`` gates into 38 to 40 fF at 0.35 ns each. In the second revision, the worst window path
+passes the first-revision cell ``_235909_`` (``sg13g2_nand2b_2``) into 180 fF at a 0.877 ns slew
+(0.74 ns), and the ``word_pending[1]`` path a ``sg13g2_buf_1`` (``place38955``) into 76 fF (0.59 ns).
+Setup repair had left these drivers as they were.
+
+The closure stage now buffers such nets after its setup repair. Every input pin on a failing setup path
+whose slew exceeds 0.3 ns (``CLOSURE_SETUP_SLEW``) marks its net. A logic driver of that net gets a
+``sg13g2_buf_4`` beside it that takes all its loads, or a ``sg13g2_buf_8`` where the slew is over 0.6 ns,
+and a weaker buffer driving it is resized to that buffer. Flops, macros, dont_touch cells and ports are left
+alone. In the late change's repair the same step runs on the failing paths through the patch's cells,
+after their setup repair.
+
+Run 58 ran both closure passes with this step on the routed base layout of the build of commit 7ec324b,
+with that build's sign-off extraction of the base, on eight threads. The first pass found 83 slow nets,
+buffered 71 drivers and resized 9 buffers, and the stage's own setup on the extracted parasitics ended at
+-1.418 ns, where release 1.3's first pass ended at -1.602 ns. Sign-off's slack, electrical, routing,
+antenna, clocks and parasitics checks were run on the result.
+
+Two trials on the same base added the removal of lone buffers: a buffer with a single load, within 30 um
+(``CLOSURE_CHAIN_SPAN``) of its driver and its load and with at least 0.12 ns of hold slack at the end of
+its path. Run 59 removed 2,220 such buffers on failing paths ahead of setup repair, which took the stage's
+setup from -1.822 to -1.945 ns, and it was stopped in its first pass. Run 60 removed 2,168 after setup
+repair and then buffered the slow nets. It ended 0.010 ns short of run 58, so the removal was not kept.
+
+=============================================  ======================  ======================  ======================
+figure (sign-off, slow corner)                 build of 1777998        run 58                  run 60
+=============================================  ======================  ======================  ======================
+setup slack, failing endpoints                 -1.547 ns, 248          -1.463 ns, 243          -1.473 ns, 240
+total negative slack                           -239.9 ns               -219.1 ns               -223.2 ns
+compare-select endpoints                       196                     196                     196
+relative-metric endpoints                      48                      46                      43
+other endpoints, worst                         4, -0.238 ns            1, -0.054 ns            1, -0.065 ns
+hold, fast corner                              0.053 ns                0.054 ns                not noted
+electrical, routing, antennas, clocks          pass                    pass                    not noted
+clock insertion, skew, SRAM lead [1]           2.760, 0.521,           2.844, 0.566,           not run
+                                               0.269 ns                0.286 ns
+=============================================  ======================  ======================  ======================
+
+[1] ``make check-clocks`` at the slow corner, on the flow's extraction in the release build and on
+sign-off's extraction in run 58. Run 52 gave 2.860, 0.582 and 0.289 ns on sign-off's extraction.
+
+The one endpoint left outside the loop and its metrics in run 58 is ``branch[274]`` at -0.054 ns. Its path
+ends in the step's own ``sg13g2_buf_4`` (``setup_slew48724``), which drives a ``sg13g2_buf_2`` and a
+``sg13g2_buf_4`` of the first repair in a row. In the loop the step gains little, since its paths are mostly
+buffers and gates with short wires.
+
+Run 61 laid out the late change on run 58 and ran its two repair passes with the step. In the first pass
+the patch had 431 cells, the step buffered two drivers (``_235353_``, a ``sg13g2_nand3_1`` at a 0.642 ns
+slew, given a ``sg13g2_buf_8``, and ``_235343_``, a ``sg13g2_nand2b_1``), and the stage's own setup was
+-1.528 ns. The machine that ran it was lost during the second pass, with runs 58 to 61's build folders and
+logs, so run 61 has no sign-off figure and the figures of runs 58 to 60 above are those read at the time.
+The release build of the commit that adds the step measures both revisions.
+
+Runs 58 to 61 ran neither DRC, LVS, equivalence nor IR drop.

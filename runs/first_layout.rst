@@ -92,7 +92,9 @@ yet.
    FAIL  drc          3 of 4 items passed, 2775 s
            fail pending/*: nothing fails under the pending row aegirine_eq:drc: remove the row
            note: density was not checked
-   figures: bench_burst_cycles=441 synth_cells=1.2901e+05 die_area_um2=4.0748e+06 core_area_um2=3.986e+06 cell_area_um2=1.1603e+06 wire_length_um=4.3443e+06 power_mw=102.32 period_ns=8.547 setup_slack_ns=-6.5176 hold_slack_ns=-0.29103 ... The structure check failed only on 16 constant outputs and
+   figures: bench_burst_cycles=441 synth_cells=1.2901e+05 die_area_um2=4.0748e+06 core_area_um2=3.986e+06 cell_area_um2=1.1603e+06 wire_length_um=4.3443e+06 power_mw=102.32 period_ns=8.547 setup_slack_ns=-6.5176 hold_slack_ns=-0.29103 ...
+
+The structure check failed only on 16 constant outputs and
 28 unread inputs, which the register map and the streams leave unused by design. They are now listed
 under ``[[allow]]`` with their reasons.
 

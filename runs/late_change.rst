@@ -164,13 +164,13 @@ Yosys (``synth -flatten``, ``abc -D 6700`` on the slow-corner library) was run
 on the canceller and on the register file alone, before and after the patch,
 and on one value's weight by itself.
 
-=============================  ===========  ===========  ============
-module                         cells before cells after  flops added
-=============================  ===========  ===========  ============
-``eq_canceller``               5177         5317         0
-``eq_regs`` with the APB side  315          320          3
-one value's weight and select  -            44           0
-=============================  ===========  ===========  ============
+=============================  ============  ===========  ============
+module                         cells before  cells after  flops added
+=============================  ============  ===========  ============
+``eq_canceller``               5177          5317         0
+``eq_regs`` with the APB side  315           320          3
+one value's weight and select  -             44           0
+=============================  ============  ===========  ============
 
 The three values of the entering symbol need about 132 cells. The flow's own
 synthesis of the patched RTL was not run.

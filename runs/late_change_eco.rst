@@ -61,13 +61,13 @@ Each new flop joins the nearest leaf of its own gated clock that has fewer than 
 stitched into the nearest scan chain of its clock, right after a flop whose chain successor does not
 take that flop's output as data:
 
-=====================================  ====================================  ======================  =====================================================
-flop                                   clock leaf                            distance to its driver  scan position
-=====================================  ====================================  ======================  =====================================================
-``u_regs.apr_weight``                  ``clknet_2_1__leaf_u_regs.gclk``      32.2 um                 clk chain, after ``u_regs.response_rdata[14]``
-``u_regs.apriori_weight``              ``clknet_2_0__leaf_u_regs.gclk``      61.6 um                 clk chain, after ``u_regs.response_rdata[14]``
+=====================================  ======================================  ======================  =====================================================
+flop                                   clock leaf                              distance to its driver  scan position
+=====================================  ======================================  ======================  =====================================================
+``u_regs.apr_weight``                  ``clknet_2_1__leaf_u_regs.gclk``        32.2 um                 clk chain, after ``u_regs.response_rdata[14]``
+``u_regs.apriori_weight``              ``clknet_2_0__leaf_u_regs.gclk``        61.6 um                 clk chain, after ``u_regs.response_rdata[14]``
 ``u_regs.u_apb.request_wdata[11]``     ``clknet_3_4__leaf_u_regs.u_apb.gclk``  21.4 um                 chain 8 (pclk), after ``u_regs.u_apb.request_wdata[6]``
-=====================================  ====================================  ======================  =====================================================
+=====================================  ======================================  ======================  =====================================================
 
 Each of the three leaves now has eight sinks. The slew at the new clock pins was not measured on its own.
 

@@ -61,32 +61,32 @@ same routed change, and was stopped when its rounds stalled at 800, 461, 463, 21
 violations after rerouting the clock trunk. Run 40 ran the repair stage a second time on run 39, with
 sign-off's parasitics of run 39.
 
-================================================  ========================  ==========================
-figure                                            run 34 (build 0e0dcad)    run 39
-================================================  ========================  ==========================
-endpoints whose input changed                     100                       46
-cells copied, nets taken from the layout          951, 30                   307, 85
-cells swept from the old cones                    446                       144
-repair cells at placement                         380                       121
-worst 40 um bin around new cells                  86.1%                     83.3%
-detailed routing of the change                    4 rounds to 0 violations, 4 rounds to 0 violations,
-                                                  1,363 s                   634 s
-flow's setup on sign-off's parasitics, before     \-                        -2.365 ns, 505 endpoints,
-repair                                                                      54 slew misses
-same after repair (new nets on the estimate)      \-                        -1.931 ns, 481 endpoints,
-                                                                            0 slew misses
-repair stage                                      \-                        149 cells legalized, 247
-                                                                            nets rerouted, 35 diodes,
-                                                                            1,036 s
-setup, slow corner (sign-off)                     -18.86 ns, 445 endpoints  -1.966 ns, 321 endpoints,
-                                                                            the loop
-hold (sign-off)                                   -0.041 ns, 7 endpoints    +0.046 ns
-slew and capacitance misses (sign-off)            742 and 30                14 pins on four nets, and 0
-cells moved, added, removed (sign-off)            30, 1,334, 434            18, 500, 136
-routing, antennas, frozen (sign-off)              pass                      pass
-clock skew, insertion, SRAM lead, slow corner     0.638 ns, 2.912 ns,       0.513 ns, 2.752 ns,
-(make check-clocks)                               0.317 ns                  0.277 ns, pass
-================================================  ========================  ==========================
+================================================  ==========================  ==========================
+figure                                            run 34 (build 0e0dcad)      run 39
+================================================  ==========================  ==========================
+endpoints whose input changed                     100                         46
+cells copied, nets taken from the layout          951, 30                     307, 85
+cells swept from the old cones                    446                         144
+repair cells at placement                         380                         121
+worst 40 um bin around new cells                  86.1%                       83.3%
+detailed routing of the change                    4 rounds to 0 violations,   4 rounds to 0 violations,
+                                                  1,363 s                     634 s
+flow's setup on sign-off's parasitics, before     \-                          -2.365 ns, 505 endpoints,
+repair                                                                        54 slew misses
+same after repair (new nets on the estimate)      \-                          -1.931 ns, 481 endpoints,
+                                                                              0 slew misses
+repair stage                                      \-                          149 cells legalized, 247
+                                                                              nets rerouted, 35 diodes,
+                                                                              1,036 s
+setup, slow corner (sign-off)                     -18.86 ns, 445 endpoints    -1.966 ns, 321 endpoints,
+                                                                              the loop
+hold (sign-off)                                   -0.041 ns, 7 endpoints      +0.046 ns
+slew and capacitance misses (sign-off)            742 and 30                  14 pins on four nets, and 0
+cells moved, added, removed (sign-off)            30, 1,334, 434              18, 500, 136
+routing, antennas, frozen (sign-off)              pass                        pass
+clock skew, insertion, SRAM lead, slow corner     0.638 ns, 2.912 ns,         0.513 ns, 2.752 ns,
+(make check-clocks)                               0.317 ns                    0.277 ns, pass
+================================================  ==========================  ==========================
 
 The worst path of run 39 is the add-compare-select loop, ``u_trellis.token_backward[10]`` to
 ``previous_rotate[44]``, which the first revision misses by 1.87 ns. The patch's own paths were taken to
