@@ -266,6 +266,10 @@ the patch had 431 cells, the step buffered two drivers (``_235353_``, a ``sg13g2
 slew, given a ``sg13g2_buf_8``, and ``_235343_``, a ``sg13g2_nand2b_1``), and the stage's own setup was
 -1.528 ns. The machine that ran it was lost during the second pass, with runs 58 to 61's build folders and
 logs, so run 61 has no sign-off figure and the figures of runs 58 to 60 above are those read at the time.
-The release build of the commit that adds the step measures both revisions.
-
 Runs 58 to 61 ran neither DRC, LVS, equivalence nor IR drop.
+
+The build of commit c7fae91 (release 1.4, runs/release.rst) ran the step in both passes from an empty
+build folder on eight threads. Its first revision repeated run 58's closure lines and sign-off figures to
+the digit, and every other sign-off check passed, DRC, LVS, equivalence and IR drop included. Its second
+revision repeated run 61's first pass and then missed setup by 1.510 ns, with 17 endpoints of the
+canceller's window at up to -0.676 ns behind the patch, where release 1.3 had 8 at up to -0.259 ns.

@@ -8,7 +8,94 @@ configurations and every own check of both revisions. Release 1.0 is the first o
 commit 0e0dcad the first that did all of this in one invocation at one commit, the build of commit
 023485e is release 1.1, and the build of commit 87c5e8f is release 1.2. The build of commit 7ec324b
 repeated release 1.2 with two script fixes. Release 1.3 is the build of commit 1777998, which took its
-routed base layout from the build of commit 7ec324b.
+routed base layout from the build of commit 7ec324b. Release 1.4 is the build of commit c7fae91, which
+started with an empty build folder on a new machine.
+
+Build of commit c7fae91 (release 1.4)
+-------------------------------------
+
+The build of commit c7fae91 adds the closure's buffering of slow nets on failing setup paths (run 58,
+runs/closure_setup_repair.rst). ``make signoff`` ran in a fresh clone from 08:12 with its build folder
+empty, on a machine that held no earlier build. The routed base layout was written at 09:22, and its final
+DEF has the MD5 sum 2165b1227ef27fc76aeecb12f1df6837, which no earlier record states for comparison. The
+closure was written at 09:56, and ``make signoff`` ended at 12:15 with exit status 0, 4 hours 3 minutes
+after it started, since both verdicts are OPEN with every miss listed in signoff/pending. The CI run of the
+same commit shared the machine for its first 15 minutes. No file of the clone was changed during the run but
+runs/signoff.csv, which ``signoff run --record`` writes.
+
+First revision
+~~~~~~~~~~~~~~
+
+The closure's first pass repeats run 58 line for line::
+
+   Closure ECO: 235 buffers of 92 chains on failing paths removed, 0 chains held for hold, setup -1.822 ns (155 s)
+   Closure ECO: 187 buffers of 62 chains on failing paths removed, 1 chains held for hold, setup -1.602 ns (296 s)
+   Closure ECO: 83 slow nets on failing setup paths, 71 drivers buffered, 9 buffers resized, setup -1.418 ns (299 s)
+   Closure ECO: 82 cells added, 2012 nets rerouted (1098 s)
+
+The second pass added 9 cells and rerouted 53 nets. ``signoff run signoff/aegirine_eq.toml -j 8 --record``
+gave SIGNOFF OPEN, with 28 checks passed and setup the only open item::
+
+   fail setup/func/slow_1p08V_125C: -1.4631 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 243 of 10955 endpoints miss, by 219.1 ns in all
+   SIGNOFF OPEN aegirine_eq (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup misses by 1.463 ns at the slow corner, 0.084 ns less than release 1.3, as in run 58. Of the 243
+failing endpoints, 196 are registers of the compare-select array and 46 the relative metrics behind it
+(up to -0.780 ns). The only other one is the branch metric ``branch[274]`` at -0.054 ns, where release 1.3
+had four at up to -0.238 ns. The worst path passes 17 buffers (3.0 ns) and 42 gates (5.5 ns) between the
+two registers. Hold is met with 0.054 ns at the fast corner. Electrical, routing, antennas, DRC (42
+minutes, density not checked, SRAM macros as black boxes), LVS, IR drop (0.10% on VDD and 0.13% on VSS)
+and the rest passed. The own checks passed: the clock report (insertion 2.746 ns, skew 0.507 ns and SRAM
+lead 0.101 to 0.266 ns at the slow corner; insertion 1.852 and 1.346 ns, skew 0.399 and 0.322 ns at the
+typical and fast corners), scan shift through chains of 611, 611, 610, 611, 611, 610, 611, 610 and 52
+flops, idle standard-cell power at 5.5% of full load, and the four-state simulation.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The late change copied and placed 428 new cells on the new first revision, with the worst 40 um bin around
+them at 83.7%, as before. The first repair pass took the flow's setup from -2.493 ns to -1.528 ns, buffered
+two slow drivers on paths through the patch and added 43 cells, and the second added 15 and found no slow
+net. ``signoff run signoff/aegirine_eq_eco.toml -j 6 --record``, from the patched copy, gave SIGNOFF OPEN
+with 28 checks passed::
+
+   fail setup/func/slow_1p08V_125C: -1.5095 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 261 of 10961 endpoints miss, by 228.9 ns in all
+   SIGNOFF OPEN aegirine_eq_eco (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+
+Setup misses by 1.510 ns, 0.060 ns less than release 1.3 and 0.046 ns more than the first revision. Of the
+261 failing endpoints, 243 are the loop's and its relative metrics', and ``branch[274]`` is at -0.073 ns.
+The other 17 are registers of the canceller's symbol window at up to -0.676 ns, where release 1.3 had 8 at
+up to -0.259 ns. Thirteen of them start at ``u_trellis.enter_group[1]`` and four at ``apr_select[1]``.
+The worst of them, read again in OpenROAD with sign-off's slow-corner extraction, runs from the a-priori
+bank select beside the a-priori pair (``_235909_``, a ``sg13g2_nand2b_2`` near x = 1817 um, y = 1349 um)
+south through buffers at y = 1062 um and 805 um to the patch's cells and the window registers at about
+y = 480 to 620 um. The select gate drives 160 fF at a 0.786 ns slew (0.666 ns), and the patch adds 2.6 ns
+of gates and buffers after the 900 um of wire. The second pass's setup repair put a ``sg13g2_buf_8``
+(``rebuffer48931``) beside the gate, and the pass then found no slow net on failing paths through the
+patch. It judges the nets that it changes on the placement estimate, while the routed nets of the gate and
+of that buffer carry 160 and 155 fF. Why the estimate saw no slow net there was not traced. The change moved 22
+existing cells (limit 400), and hold (0.054 ns at the fast corner), electrical, frozen, equivalence with the
+resynthesized patched RTL, routing, antennas, DRC (44 minutes), LVS, the netlist against the RTL and IR
+drop (0.10% on VDD, 0.14% on VSS) passed. The own checks passed: the clock report (insertion 2.753 ns, skew
+0.513 ns and SRAM lead 0.080 to 0.273 ns at the slow corner), scan shift through chains of 611, 611, 610,
+613, 611, 610, 611, 610 and 53 flops, idle standard-cell power at 5.4% of full load, and the four-state
+simulation.
+
+==========================================  ========================  ========================
+figure                                      build of 1777998          build of c7fae91
+                                            (release 1.3)             (release 1.4)
+==========================================  ========================  ========================
+first revision: setup, slow, func           -1.547 ns, 248 endpoints  -1.463 ns, 243 endpoints
+first revision: total negative slack        -239.9 ns                 -219.1 ns
+first revision: endpoints outside the loop  4, worst -0.238 ns        1, worst -0.054 ns
+first revision: verdict                     OPEN, 28 passed           OPEN, 28 passed
+second revision: setup, slow, func          -1.570 ns, 259 endpoints  -1.510 ns, 261 endpoints
+second revision: total negative slack       -245.3 ns                 -228.9 ns
+second revision: window endpoints           8, worst -0.259 ns        17, worst -0.676 ns
+second revision: verdict                    OPEN, 28 passed           OPEN, 28 passed
+existing cells moved by the late change     23                        22
+clock insertion, skew, first revision       2.760, 0.521 ns           2.746, 0.507 ns
+==========================================  ========================  ========================
 
 Build of commit 1777998 (release 1.3)
 -------------------------------------

@@ -9,14 +9,14 @@ h5), and trades 6-bit soft values with the channel decoder for up to six
 iterations. It is delivered in two revisions: the first, and a second that
 adds the late change (a-priori values weighted by 3/4 from the second
 iteration, under CTRL bit 11) as a script on the first revision's routed
-layout. Release 1.3 holds both revisions. The block is not signed off:
+layout. Release 1.4 holds both revisions. The block is not signed off:
 setup at the slow corner is the only open item of either revision's sign-off
 run, and it is missed mostly in the add-compare-select loop. The tables below
 say what is met.
 
 ![Routed block](runs/layout.png)
 
-*Final layout of the first revision from the build of commit 1777998 (runs/release.rst),
+*Final layout of the first revision from the build of commit c7fae91 (runs/release.rst),
 drawn by `make pictures`:
 sample memories in the west column, forward-metric memories on the north
 edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
@@ -28,14 +28,11 @@ drawn, signal wiring is hidden.*
 The RTL is frozen at commit 121e604, with the outline that the specification
 derives from it (RTL freeze). The block is flat, so the sign-off timing is the
 flat timing of the block. The figures of both revisions are from the build of
-commit 1777998, release 1.3 (runs/release.rst): `make signoff` in a fresh
-clone, which ran the closure ECO in two passes on the routed base layout,
-laid out the second revision on it, and built the views and ran both
-sign-off runs and every own check at that one commit, in one invocation. Its
-build folder held only the routed base layout of the build of commit 7ec324b,
-copied in because no input of synthesis, placement, the clock tree or routing
-differs between the two commits. That build started with an empty build
-folder and gave the same first-revision base.
+commit c7fae91, release 1.4 (runs/release.rst): `make signoff` in a fresh
+clone with an empty build folder, which built the first revision from
+synthesis to GDS, ran the closure ECO in two passes on it, laid out the
+second revision on that layout, and built the views and ran both sign-off
+runs and every own check at that one commit, in one invocation.
 
 ### First revision
 
@@ -44,16 +41,16 @@ in that build, whose main figures are in runs/signoff.csv. Its verdict was
 SIGNOFF OPEN, with 28 checks passed and setup open (its miss listed in
 signoff/pending). OPEN is not a pass, and the block is not signed off.
 
-| target (specification) | limit | measured, build of 1777998 | check |
+| target (specification) | limit | measured, build of c7fae91 | check |
 |---|---|---|---|
-| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.55 ns in func, 248 endpoints (244 in the add-compare-select loop and its relative metrics, 4 outside at up to -0.24 ns); met in shift | signoff slack |
+| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.46 ns in func, 243 endpoints (242 in the add-compare-select loop and its relative metrics, 1 outside at -0.05 ns); met in shift | signoff slack |
 | core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
-| hold, every corner and mode | >= 0 | met, 0.053 ns at the fast corner | signoff slack |
+| hold, every corner and mode | >= 0 | met, 0.054 ns at the fast corner | signoff slack |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | signoff electrical |
 | clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | signoff clocks |
 | throughput `burst_cycles` | <= 800 | 441 | signoff bench (workload) |
-| core clock insertion delay | <= 3.0 ns | 2.760 ns slow, 1.867 ns typical, 1.360 ns fast | make check-clocks, extracted parasitics |
-| core clock skew, all sinks | <= 0.6 ns | 0.521 ns slow, 0.413 ns typical, 0.336 ns fast | make check-clocks |
+| core clock insertion delay | <= 3.0 ns | 2.746 ns slow, 1.852 ns typical, 1.346 ns fast | make check-clocks, extracted parasitics |
+| core clock skew, all sinks | <= 0.6 ns | 0.507 ns slow, 0.399 ns typical, 0.322 ns fast | make check-clocks |
 | SRAM clock lead, slow corner | at most 0.3 ns early | 0.10 to 0.27 ns early | make check-clocks |
 | outline | 3:2 at 50% | 2472.48 x 1648.08 um, 50.4% at the floorplan | locked goal, floorplan check |
 | routing | no overflow, no violation | 0 overflow, 0 violations, no open | flow, signoff routing |
@@ -75,42 +72,43 @@ final layout, repaired on sign-off's extracted parasitics by `make
 eco-repair`, and signed off with `signoff run signoff/aegirine_eq_eco.toml
 --record` from the patched copy. The patch weights the three entering
 a-priori values after the lane select. The table gives the build of commit
-87c5e8f (release 1.2) and the build of commit 1777998 (release 1.3), whose
-verdict was SIGNOFF OPEN with 28 checks passed and setup open. Releases 1.0
-and 1.1 are in runs/release.rst.
+1777998 (release 1.3) and the build of commit c7fae91 (release 1.4), whose
+verdict was SIGNOFF OPEN with 28 checks passed and setup open. Earlier
+releases are in runs/release.rst.
 
-| target | limit | build of 87c5e8f | build of 1777998 | check |
+| target | limit | build of 1777998 | build of c7fae91 | check |
 |---|---|---|---|---|
 | RTL: bench, mutants of the changed code | signoff bars | pass (12 runs; 16 of 16 items) | same RTL, pass | make eco-bench, eco-mutants (runs/late_change_repair.rst) |
 | RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | same RTL | make eco-lockstep |
-| existing cells moved | <= 400 | 17 | 23 | signoff goals |
+| existing cells moved | <= 400 | 23 | 22 | signoff goals |
 | macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | signoff frozen |
-| core clock, slow corner | setup slack >= 0 | -1.79 ns, 268 endpoints (the loop; 13 endpoints of the canceller's window behind the patch at up to -0.74 ns) | -1.57 ns, 259 endpoints (the loop; 8 endpoints of the canceller's window behind the patch at up to -0.26 ns; 5 others at up to -0.28 ns) | signoff slack |
-| hold, every corner and mode | >= 0 | met, 0.052 ns | met, 0.053 ns | signoff slack |
+| core clock, slow corner | setup slack >= 0 | -1.57 ns, 259 endpoints (the loop; 8 endpoints of the canceller's window behind the patch at up to -0.26 ns; 5 others at up to -0.28 ns) | -1.51 ns, 261 endpoints (the loop; 17 endpoints of the canceller's window behind the patch at up to -0.68 ns; 1 other at -0.07 ns) | signoff slack |
+| hold, every corner and mode | >= 0 | met, 0.053 ns | met, 0.054 ns | signoff slack |
 | slew, capacitance and port buffers | Liberty and SDC limits | met | met | signoff electrical |
 | routing, antennas, DRC, LVS | no violation | pass | pass | signoff routing, antenna, drc, lvs |
 | equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
 | static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | signoff ir |
-| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.513 ns, 2.752 ns, 0.271 ns, pass | 0.521 ns, 2.760 ns, 0.274 ns, pass | make check-clocks |
+| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.521 ns, 2.760 ns, 0.274 ns, pass | 0.513 ns, 2.753 ns, 0.273 ns, pass | make check-clocks |
 | scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.4%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
 
 Every open item stands in signoff/pending with its figure. The records in
 runs/ give the tool's own lines for each figure.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the state of commit 1777998 and its build (runs/release.rst):
+Release 1.4 is the state of commit c7fae91 and its build (runs/release.rst):
 the frozen RTL of commit 121e604 for the first revision, the patch with the
 weight after the lane select for the second, and the flow, two-pass closure,
-late-change and two-pass repair scripts. The closure now also removes
-single-load buffer chains on failing setup paths, which setup repair had left
-on the loop (nine `sg13g2_buf_1` in a row, 1.07 ns, on release 1.2's worst
-path; runs/closure_setup_repair.rst).
+late-change and two-pass repair scripts. The closure now also buffers the
+weak drivers of slow nets on failing setup paths after its setup repair
+(runs/closure_setup_repair.rst), which cleared three of the four endpoints
+that release 1.3 missed outside the loop and took the loop from -1.55 to
+-1.46 ns.
 
 | revision | sign-off verdict | listed misses |
 |---|---|---|
-| first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.55 ns at the slow corner, 248 endpoints (the add-compare-select loop and its relative metrics, and 4 endpoints outside them at up to -0.24 ns) |
-| second | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.57 ns at the slow corner, 259 endpoints (the loop, 8 endpoints of the canceller's window behind the patch at up to -0.26 ns, and 5 others at up to -0.28 ns) |
+| first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.46 ns at the slow corner, 243 endpoints (the add-compare-select loop and its relative metrics, and `branch[274]` at -0.05 ns) |
+| second | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.51 ns at the slow corner, 261 endpoints (the loop, 17 endpoints of the canceller's window behind the patch at up to -0.68 ns, and `branch[274]` at -0.07 ns) |
 
 `make signoff` exits with status 0 on these verdicts, since every miss is
 listed in signoff/pending. The hand-off views of both revisions (GDS, LEF,
@@ -119,17 +117,19 @@ corner and the SDC of each mode) were built in that run by `make views` and
 `make views-eco`, and are build results, not committed. Every own check of
 both revisions passed.
 
-The build of commit 7ec324b, from an empty build folder, confirmed the two
-script fixes made after release 1.2. The resized buffer cleared release
-1.2's slew pin, so that both revisions were open on setup alone at -1.78 and
--1.80 ns, and the late change's repair cut the canceller's failing window
-endpoints from 13 to 9 and their worst slack from -0.74 to -0.21 ns.
+The second revision of release 1.4 misses more window endpoints than release
+1.3's (17 at up to -0.68 ns against 8 at up to -0.26 ns), while its loop and
+total negative slack are better. Those paths cross about 900 um from the
+a-priori bank select to the window registers before the patch's 2.6 ns of
+logic, and the late change's repair left the bank select's gate driving
+160 fF at a 0.79 ns slew (runs/release.rst).
 
-Releases 1.2 (commit 87c5e8f), 1.1 (commit 023485e) and 1.0 (commit 2a02162)
-are superseded (runs/release.rst). Release 1.2 missed setup by 1.78 ns in the
-first revision, which also failed one slew pin, and by 1.79 ns in the
-second. Release 1.1 missed setup by 1.87 and 1.97 ns, and release 1.0's
-second revision by 4.16 ns. The builds of commits 395a9a1, 0e0dcad and
+Releases 1.3 (commit 1777998), 1.2 (commit 87c5e8f), 1.1 (commit 023485e)
+and 1.0 (commit 2a02162) are superseded (runs/release.rst). Release 1.3
+missed setup by 1.55 ns in the first revision and by 1.57 ns in the second.
+Release 1.2 missed setup by 1.78 ns in the first revision, which also failed
+one slew pin, and by 1.79 ns in the second. Release 1.1 missed setup by 1.87
+and 1.97 ns, and release 1.0's second revision by 4.16 ns. The builds of commits 395a9a1, 0e0dcad and
 7ec324b were not releases.
 
 ## Required tools
@@ -178,13 +178,14 @@ go to build/, which you can make a link to a cache folder.
 
 ## Status
 
-Closed in the release 1.3 build for both revisions: every sign-off check but
+Closed in the release 1.4 build for both revisions: every sign-off check but
 setup, and every own check (clock insertion, skew over all sinks and the SRAM
 lead, scan shift, idle power, the four-state check). The closure ECO (make
 closure) runs in two passes on sign-off's parasitics. The first removes
-single-load buffer chains on failing setup paths and repairs setup with the
-clock tree held, and both repair hold, slew, nets near the slew limit, bare
-ports and clock leaves. It shortens the balance chains in front of late clock
+single-load buffer chains on failing setup paths, repairs setup with the
+clock tree held and buffers the weak drivers of slow nets on the paths still
+failing, and both repair hold, slew, nets near the slew limit, bare ports and
+clock leaves. It shortens the balance chains in front of late clock
 sinks, and routes the clock trunk anew in its own session
 (runs/closure_trunk.rst, runs/closure_setup_repair.rst). The late change is
 delivered as a patch to a copy of the RTL and testbench
@@ -195,11 +196,12 @@ the frozen tree, routing, DRC, LVS, equivalence, IR drop and every own check
 pass (runs/release.rst).
 
 Open, each in signoff/pending with its figure and cause: the add-compare-select
-loop misses the core clock by 1.55 ns at the slow corner in the first
-revision and 1.57 ns in the second, and the restructurings of the RTL and the
-repairs tried so far did not close it (runs/loop_timing.rst). In the second
-revision 8 endpoints of the canceller's window miss setup by up to 0.26 ns
-behind the patch. The room around the late change's new cells is at 83.7%
+loop misses the core clock by 1.46 ns at the slow corner in the first
+revision and 1.51 ns in the second, and the restructurings of the RTL and the
+closure steps tried so far did not close it (runs/loop_timing.rst,
+runs/closure_setup_repair.rst). One branch-metric register misses by up to
+0.07 ns in both revisions. In the second revision 17 endpoints of the
+canceller's window miss setup by up to 0.68 ns behind the patch. The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
 The block is not signed off.
