@@ -70,10 +70,14 @@ The worst of them, read again in OpenROAD with sign-off's slow-corner extraction
 bank select beside the a-priori pair (``_235909_``, a ``sg13g2_nand2b_2`` near x = 1817 um, y = 1349 um)
 south through buffers at y = 1062 um and 805 um to the patch's cells and the window registers at about
 y = 480 to 620 um. The select gate drives 160 fF at a 0.786 ns slew (0.666 ns), and the patch adds 2.6 ns
-of gates and buffers after the 900 um of wire. The second pass's setup repair put a ``sg13g2_buf_8``
-(``rebuffer48931``) beside the gate, and the pass then found no slow net on failing paths through the
-patch. It judges the nets that it changes on the placement estimate, while the routed nets of the gate and
-of that buffer carry 160 and 155 fF. Why the estimate saw no slow net there was not traced. The change moved 22
+of gates and buffers after the 900 um of wire. Read the same way on the first pass's result with the
+extraction that the second pass started from, the path missed by 1.144 ns, with the select gate at a
+0.808 ns slew and two buffers ahead of it (``rebuffer48916``, a ``sg13g2_buf_2``, and ``place38596``, a
+``sg13g2_buf_1``) at 0.691 and 0.771 ns. The second pass's setup repair resized those two and put a
+``sg13g2_buf_8`` (``rebuffer48931``) beside the gate, which took the path to -0.676 ns, and the pass then
+found no slow net on failing paths through the patch. It judges the nets that it changes on the placement
+estimate, while the routed nets of the gate and of that buffer carry 160 and 155 fF. Why the estimate saw
+no slow net there was not traced, and no third pass was tried. The change moved 22
 existing cells (limit 400), and hold (0.054 ns at the fast corner), electrical, frozen, equivalence with the
 resynthesized patched RTL, routing, antennas, DRC (44 minutes), LVS, the netlist against the RTL and IR
 drop (0.10% on VDD, 0.14% on VSS) passed. The own checks passed: the clock report (insertion 2.753 ns, skew
