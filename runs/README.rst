@@ -73,6 +73,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 61   late change on 58       0.60     repair pass 1 on 58 [22]          -1.53      \-           \-         \-        \-   \-           Closure ECO with setup repair
 62   frozen (121e604) [8]    0.60     GDS, sign-off run (c7fae91)       -1.46 [6]  -219.1 [6]   0.05 [6]   \-        0    1.209        Release builds
 63   late change on 62       0.60     GDS, sign-off run (c7fae91)       -1.51 [6]  -228.9 [6]   0.05 [6]   \-        0    1.213        Release builds
+64   late change on 62       0.60     third repair pass on 63 [23]      -1.51 [6]  -225.5 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -134,6 +135,9 @@ base.
 
 [22] the late change's layout on run 58 and the first of its two repair passes, with the stage's own
 setup; the machine that ran it was lost in the second pass.
+
+[23] the late change's repair stage run a third time, on sign-off's extraction of run 63, judged by
+sign-off's parasitics, slack, electrical, routing, frozen and goals checks alone; not adopted.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

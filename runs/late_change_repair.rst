@@ -214,3 +214,36 @@ the 0.1 ns and was not tried, since the loop misses by 1.87 ns either way. In th
 87c5e8f, whose first revision has the closure's setup repair and whose worst loop path runs from
 ``previous_rotate[15]`` to ``previous_rotate[20]``, the second revision misses the loop by 5 ps more
 than the first.
+
+Third pass
+----------
+
+Release 1.4 (the build of commit c7fae91, runs/release.rst) left 17 endpoints of the canceller's window at
+up to -0.676 ns behind the patch. Their worst path was at -1.144 ns after the first repair pass and the
+second took it to -0.676 ns. Run 64 ran the same repair stage a third time on that build's second
+revision, with sign-off's extraction of it, on six threads. Its setup repair inserted 2 buffers and
+resized 8 cells, and the buffering of slow nets that follows it found none, as in the second pass::
+
+   Closure ECO: 431 cells of the patch, 591 nets free for setup repair, 23 of them on failing paths through the patch (181 s)
+   Closure ECO: 0 slow nets on failing setup paths, 0 drivers buffered, 0 buffers resized, setup -1.510 ns (188 s)
+   fail setup/func/slow_1p08V_125C: -1.5091 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 252 of 10961 endpoints miss, by 225.5 ns in all
+
+==========================================  ======================  ======================
+figure (sign-off, slow corner)              release 1.4, 2 passes   run 64, 3 passes
+==========================================  ======================  ======================
+setup slack, failing endpoints              -1.510 ns, 261          -1.509 ns, 252
+total negative slack                        -228.9 ns               -225.5 ns
+window endpoints, worst                     17, -0.676 ns           8, -0.459 ns
+hold                                        0.054 ns                0.048 ns
+existing cells moved                        22                      26
+electrical, routing, frozen                 pass                    pass
+==========================================  ======================  ======================
+
+A third pass gains on the window but does not close it, so it was not added to the flow. A likely cause,
+not traced, is that each pass's setup repair changes the nets of the worst window paths, which the stage
+then judges on the placement estimate until the next pass extracts them, so the buffering of slow nets
+after the repair sees none of them. Running that buffering ahead of the repair, on the extracted nets, was
+not tried. Run 64 was
+judged by sign-off's parasitics, slack, electrical, routing, frozen and goals checks alone (goals reported
+only the moved cells, since the run had no bench or design check), and DRC, LVS, equivalence and IR drop
+were not run.
