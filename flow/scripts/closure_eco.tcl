@@ -416,6 +416,20 @@ if {$::env(CLOSURE_PATCH_CHANGES) eq "" && $::env(CLOSURE_SETUP_REPAIR)} {
     [llength [failing_ends max]] endpoints miss"
 }
 
+# Failing setup paths through any cell of the patch
+proc failing_patch_paths {patch_cells} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {^(.+)/[^/]+$} [get_full_name $pin] -> inst_name] && [dict exists $patch_cells $inst_name]} {
+        lappend paths $path_end
+        break
+      }
+    }
+  }
+  return $paths
+}
+
 # Repair setup on the late change's own cells
 # Every net that no added cell touches is held, and so is every cell of the first revision that drives only
 # held nets, so that the repair keeps to the patch and within the late change's limit on moved cells. Buffer
@@ -427,6 +441,12 @@ if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
     if {[regexp {^added (\S+) } $line -> name]} { dict set patch_cells $name 1 }
   }
   close $channel
+
+  # Buffer the slow nets of failing paths through the patch ahead of the repair
+  # The repair judges the nets that it changes on the placement estimate, which showed no slow net after it
+  # on the window paths of the build of commit c7fae91, while the routed nets were at up to 0.8 ns.
+  buffer_slow_nets [failing_patch_paths $patch_cells]
+
   set free_nets {}
   foreach inst [$block getInsts] {
     if {![dict exists $patch_cells [$inst getName]] && [dict exists $cells_before [$inst getName]]} continue
@@ -487,17 +507,8 @@ if {$::env(CLOSURE_PATCH_CHANGES) ne ""} {
   foreach inst $held_cells { $inst setDoNotTouch 0 }
   foreach net $held_nets { $net setDoNotTouch 0 }
 
-  # Buffer the slow nets of failing paths through the patch
-  set patch_paths {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      if {[regexp {^(.+)/[^/]+$} [get_full_name $pin] -> inst_name] && [dict exists $patch_cells $inst_name]} {
-        lappend patch_paths $path_end
-        break
-      }
-    }
-  }
-  buffer_slow_nets $patch_paths
+  # Buffer the slow nets that the repair left on failing paths through the patch
+  buffer_slow_nets [failing_patch_paths $patch_cells]
   progress "setup of the patch repaired, setup [worst_slack max slow] ns"
 }
 
