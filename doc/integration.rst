@@ -88,7 +88,7 @@ carried into the other clock domain through synchronizers. At power-up, hold
 both resets low for at least 200 ns with both clocks running. You may release
 them in either order. The block's ``clk`` tree has an insertion delay of at
 most 3.0 ns, as in the other receive blocks. On the first revision's layout
-of release 1.4, with extracted parasitics (``make check-clocks``), the ``clk``
+of release 1.5, with extracted parasitics (``make check-clocks``), the ``clk``
 sinks are reached between these times after the ``clk`` pin:
 
 =========  =================  ==============
@@ -116,7 +116,7 @@ Scan
 
 Scan is full, with nine chains. Chain 8 holds the ``pclk`` flops and chains 0
 to 7 the ``clk`` flops, so no chain crosses a clock domain. The lengths below
-are those of release 1.4, traced by ``make check-scan`` on each revision's
+are those of release 1.5, traced by ``make check-scan`` on each revision's
 final netlist. The second revision's new flops join chains 3 and 8.
 
 =======  ========  ========================  ==============================  ==============

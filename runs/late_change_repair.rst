@@ -247,3 +247,43 @@ not tried. Run 64 was
 judged by sign-off's parasitics, slack, electrical, routing, frozen and goals checks alone (goals reported
 only the moved cells, since the run had no bench or design check), and DRC, LVS, equivalence and IR drop
 were not run.
+
+Slow nets ahead of the repair
+-----------------------------
+
+Run 64 left the question why the buffering of slow nets after the patch's setup repair found none on the
+window paths. The repair changes those nets and then judges them on the placement estimate, while the
+routed nets that it started from were at slews up to 0.8 ns. The buffering therefore also runs ahead of
+the patch's repair now, on the failing paths through the patch as sign-off's extraction gives them
+(commit 77a0e4b). It runs in both repair passes, and again after the repair as before.
+
+Release 1.5, the build of commit 77a0e4b (run 66, runs/release.rst), is the first build with it. Its first
+pass buffered 33 drivers and resized 6 buffers on failing paths through the patch before the repair, and
+the second pass 5 and 7::
+
+   Closure ECO: 43 slow nets on failing setup paths, 33 drivers buffered, 6 buffers resized, setup -1.528 ns (186 s)
+   Closure ECO: 431 cells of the patch, 623 nets free for setup repair, 17 of them on failing paths through the patch (190 s)
+   Closure ECO: 14 slow nets on failing setup paths, 5 drivers buffered, 7 buffers resized, setup -1.531 ns (173 s)
+   Closure ECO: 431 cells of the patch, 601 nets free for setup repair, 5 of them on failing paths through the patch (177 s)
+
+In the second pass, design repair also gave the a-priori bank select ``_235909_`` a ``sg13g2_buf_4`` for
+its slew. Sign-off found no failing endpoint in the canceller's window::
+
+   fail setup/func/slow_1p08V_125C: -1.5225 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_rotate[15]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[44]$_DFF_P_/D; 244 of 10961 endpoints miss, by 224.3 ns in all
+
+==========================================  ======================  ======================
+figure (sign-off, slow corner)              release 1.4             release 1.5
+==========================================  ======================  ======================
+setup slack, failing endpoints              -1.510 ns, 261          -1.523 ns, 244
+total negative slack                        -228.9 ns               -224.3 ns
+window endpoints, worst                     17, -0.676 ns           none
+branch[274]                                 -0.073 ns               -0.062 ns
+hold                                        0.054 ns                0.054 ns
+cells added in the two passes               58                      80
+existing cells moved                        22                      31
+==========================================  ======================  ======================
+
+The other 243 failing endpoints are the loop's 196 compare-select registers and 47 relative metrics. The
+loop is 0.059 ns later than in the first revision, against 0.046 ns in release 1.4. Both builds start from
+the same first revision, whose routed base layout has the same MD5 sum, so the difference is this change
+alone. It was judged by the whole sign-off run of release 1.5.

@@ -14,7 +14,7 @@ aegirine_eq,synth_cells,130731
 aegirine_eq,timed_endpoints,22890
 aegirine_eq,wire_length_um,4.41254e+06
 aegirine_eq_eco,bench_burst_cycles,441
-aegirine_eq_eco,cell_area_um2,1.21298e+06
+aegirine_eq_eco,cell_area_um2,1.21339e+06
 aegirine_eq_eco,core_area_um2,3.986e+06
 aegirine_eq_eco,die_area_um2,4.07484e+06
 aegirine_eq_eco,excepted_endpoints,1176
@@ -22,8 +22,8 @@ aegirine_eq_eco,exceptions,10
 aegirine_eq_eco,hold_slack_ns,0.053978
 aegirine_eq_eco,max_delays_ns,48.547
 aegirine_eq_eco,period_ns,8.547
-aegirine_eq_eco,power_mw,105.391
-aegirine_eq_eco,setup_slack_ns,-1.50955
+aegirine_eq_eco,power_mw,105.411
+aegirine_eq_eco,setup_slack_ns,-1.5225
 aegirine_eq_eco,synth_cells,130020
 aegirine_eq_eco,timed_endpoints,22906
-aegirine_eq_eco,wire_length_um,4.47025e+06
+aegirine_eq_eco,wire_length_um,4.46905e+06

@@ -9,14 +9,14 @@ h5), and trades 6-bit soft values with the channel decoder for up to six
 iterations. It is delivered in two revisions: the first, and a second that
 adds the late change (a-priori values weighted by 3/4 from the second
 iteration, under CTRL bit 11) as a script on the first revision's routed
-layout. Release 1.4 holds both revisions. The block is not signed off:
+layout. Release 1.5 holds both revisions. The block is not signed off:
 setup at the slow corner is the only open item of either revision's sign-off
 run, and it is missed mostly in the add-compare-select loop. The tables below
 say what is met.
 
 ![Routed block](runs/layout.png)
 
-*Final layout of the first revision from the build of commit c7fae91 (runs/release.rst),
+*Final layout of the first revision from the build of commit 77a0e4b (runs/release.rst),
 drawn by `make pictures`:
 sample memories in the west column, forward-metric memories on the north
 edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
@@ -28,7 +28,7 @@ drawn, signal wiring is hidden.*
 The RTL is frozen at commit 121e604, with the outline that the specification
 derives from it (RTL freeze). The block is flat, so the sign-off timing is the
 flat timing of the block. The figures of both revisions are from the build of
-commit c7fae91, release 1.4 (runs/release.rst): `make signoff` in a fresh
+commit 77a0e4b, release 1.5 (runs/release.rst): `make signoff` in a fresh
 clone with an empty build folder, which built the first revision from
 synthesis to GDS, ran the closure ECO in two passes on it, laid out the
 second revision on that layout, and built the views and ran both sign-off
@@ -41,7 +41,7 @@ in that build, whose main figures are in runs/signoff.csv. Its verdict was
 SIGNOFF OPEN, with 28 checks passed and setup open (its miss listed in
 signoff/pending). OPEN is not a pass, and the block is not signed off.
 
-| target (specification) | limit | measured, build of c7fae91 | check |
+| target (specification) | limit | measured, build of 77a0e4b | check |
 |---|---|---|---|
 | core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.46 ns in func, 243 endpoints (242 in the add-compare-select loop and its relative metrics, 1 outside at -0.05 ns); met in shift | signoff slack |
 | core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
@@ -72,43 +72,44 @@ final layout, repaired on sign-off's extracted parasitics by `make
 eco-repair`, and signed off with `signoff run signoff/aegirine_eq_eco.toml
 --record` from the patched copy. The patch weights the three entering
 a-priori values after the lane select. The table gives the build of commit
-1777998 (release 1.3) and the build of commit c7fae91 (release 1.4), whose
+c7fae91 (release 1.4) and the build of commit 77a0e4b (release 1.5), whose
 verdict was SIGNOFF OPEN with 28 checks passed and setup open. Earlier
 releases are in runs/release.rst.
 
-| target | limit | build of 1777998 | build of c7fae91 | check |
+| target | limit | build of c7fae91 | build of 77a0e4b | check |
 |---|---|---|---|---|
 | RTL: bench, mutants of the changed code | signoff bars | pass (12 runs; 16 of 16 items) | same RTL, pass | make eco-bench, eco-mutants (runs/late_change_repair.rst) |
 | RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | same RTL | make eco-lockstep |
-| existing cells moved | <= 400 | 23 | 22 | signoff goals |
+| existing cells moved | <= 400 | 22 | 31 | signoff goals |
 | macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | signoff frozen |
-| core clock, slow corner | setup slack >= 0 | -1.57 ns, 259 endpoints (the loop; 8 endpoints of the canceller's window behind the patch at up to -0.26 ns; 5 others at up to -0.28 ns) | -1.51 ns, 261 endpoints (the loop; 17 endpoints of the canceller's window behind the patch at up to -0.68 ns; 1 other at -0.07 ns) | signoff slack |
-| hold, every corner and mode | >= 0 | met, 0.053 ns | met, 0.054 ns | signoff slack |
+| core clock, slow corner | setup slack >= 0 | -1.51 ns, 261 endpoints (the loop; 17 endpoints of the canceller's window behind the patch at up to -0.68 ns; 1 other at -0.07 ns) | -1.52 ns, 244 endpoints (the loop; none in the canceller's window; 1 other at -0.06 ns) | signoff slack |
+| hold, every corner and mode | >= 0 | met, 0.054 ns | met, 0.054 ns | signoff slack |
 | slew, capacitance and port buffers | Liberty and SDC limits | met | met | signoff electrical |
 | routing, antennas, DRC, LVS | no violation | pass | pass | signoff routing, antenna, drc, lvs |
 | equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
 | static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | signoff ir |
-| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.521 ns, 2.760 ns, 0.274 ns, pass | 0.513 ns, 2.753 ns, 0.273 ns, pass | make check-clocks |
+| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.513 ns, 2.753 ns, 0.273 ns, pass | 0.540 ns, 2.779 ns, 0.273 ns, pass | make check-clocks |
 | scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.4%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
 
 Every open item stands in signoff/pending with its figure. The records in
 runs/ give the tool's own lines for each figure.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the state of commit c7fae91 and its build (runs/release.rst):
+Release 1.5 is the state of commit 77a0e4b and its build (runs/release.rst):
 the frozen RTL of commit 121e604 for the first revision, the patch with the
 weight after the lane select for the second, and the flow, two-pass closure,
-late-change and two-pass repair scripts. The closure now also buffers the
-weak drivers of slow nets on failing setup paths after its setup repair
-(runs/closure_setup_repair.rst), which cleared three of the four endpoints
-that release 1.3 missed outside the loop and took the loop from -1.55 to
--1.46 ns.
+late-change and two-pass repair scripts. The late change's repair now also
+buffers the weak drivers of slow nets on failing paths through the patch
+ahead of its setup repair, on the extracted nets (runs/late_change_repair.rst).
+This met the 17 endpoints of the canceller's window that release 1.4 missed
+in the second revision. The first revision is the same layout as release
+1.4's, built again from an empty build folder.
 
 | revision | sign-off verdict | listed misses |
 |---|---|---|
 | first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.46 ns at the slow corner, 243 endpoints (the add-compare-select loop and its relative metrics, and `branch[274]` at -0.05 ns) |
-| second | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.51 ns at the slow corner, 261 endpoints (the loop, 17 endpoints of the canceller's window behind the patch at up to -0.68 ns, and `branch[274]` at -0.07 ns) |
+| second | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.52 ns at the slow corner, 244 endpoints (the loop and its relative metrics, and `branch[274]` at -0.06 ns) |
 
 `make signoff` exits with status 0 on these verdicts, since every miss is
 listed in signoff/pending. The hand-off views of both revisions (GDS, LEF,
@@ -117,17 +118,12 @@ corner and the SDC of each mode) were built in that run by `make views` and
 `make views-eco`, and are build results, not committed. Every own check of
 both revisions passed.
 
-The second revision of release 1.4 misses more window endpoints than release
-1.3's (17 at up to -0.68 ns against 8 at up to -0.26 ns), while its loop and
-total negative slack are better. Those paths cross about 900 um from the
-a-priori bank select to the window registers before the patch's 2.6 ns of
-logic, and the late change's repair left the bank select's gate driving
-160 fF at a 0.79 ns slew (runs/release.rst).
-
-Releases 1.3 (commit 1777998), 1.2 (commit 87c5e8f), 1.1 (commit 023485e)
-and 1.0 (commit 2a02162) are superseded (runs/release.rst). Release 1.3
-missed setup by 1.55 ns in the first revision and by 1.57 ns in the second.
-Release 1.2 missed setup by 1.78 ns in the first revision, which also failed
+Releases 1.4 (commit c7fae91), 1.3 (commit 1777998), 1.2 (commit 87c5e8f),
+1.1 (commit 023485e) and 1.0 (commit 2a02162) are superseded
+(runs/release.rst). Release 1.4 missed setup by 1.46 ns in the first
+revision and by 1.51 ns in the second, with 17 window endpoints at up to
+-0.68 ns. Release 1.3 missed setup by 1.55 ns in the first revision and by
+1.57 ns in the second. Release 1.2 missed setup by 1.78 ns in the first revision, which also failed
 one slew pin, and by 1.79 ns in the second. Release 1.1 missed setup by 1.87
 and 1.97 ns, and release 1.0's second revision by 4.16 ns. The builds of commits 395a9a1, 0e0dcad and
 7ec324b were not releases.
@@ -178,7 +174,7 @@ go to build/, which you can make a link to a cache folder.
 
 ## Status
 
-Closed in the release 1.4 build for both revisions: every sign-off check but
+Closed in the release 1.5 build for both revisions: every sign-off check but
 setup, and every own check (clock insertion, skew over all sinks and the SRAM
 lead, scan shift, idle power, the four-state check). The closure ECO (make
 closure) runs in two passes on sign-off's parasitics. The first removes
@@ -197,11 +193,10 @@ pass (runs/release.rst).
 
 Open, each in signoff/pending with its figure and cause: the add-compare-select
 loop misses the core clock by 1.46 ns at the slow corner in the first
-revision and 1.51 ns in the second, and the restructurings of the RTL and the
+revision and 1.52 ns in the second, and the restructurings of the RTL and the
 closure steps tried so far did not close it (runs/loop_timing.rst,
 runs/closure_setup_repair.rst). One branch-metric register misses by up to
-0.07 ns in both revisions. In the second revision 17 endpoints of the
-canceller's window miss setup by up to 0.68 ns behind the patch. The room around the late change's new cells is at 83.7%
+0.06 ns in both revisions. The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
 The block is not signed off.
