@@ -76,6 +76,8 @@ run  RTL                     density  stage reached                     WNS (ns)
 64   late change on 62       0.60     third repair pass on 63 [23]      -1.51 [6]  -225.5 [6]   0.05 [6]   \-        0    \-           Late change: repair on the routed parasitics
 65   frozen (121e604) [8]    0.60     GDS, sign-off run (77a0e4b)       -1.46 [6]  -219.1 [6]   0.05 [6]   \-        0    1.209        Release builds
 66   late change on 65       0.60     GDS, sign-off run (77a0e4b)       -1.52 [6]  -224.3 [6]   0.05 [6]   \-        0    1.213        Release builds
+67   frozen (121e604) [8]    0.60     global route, stopped [24]        -1.54 [9]  -839.7 [9]   \-         5         \-   \-           Loop timing at placement
+68   frozen (121e604) [8]    0.60     two closure passes [24]           -1.33 [6]  -208.4 [6]   \-         0         0    \-           Loop timing at placement
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -140,6 +142,12 @@ setup; the machine that ran it was lost in the second pass.
 
 [23] the late change's repair stage run a third time, on sign-off's extraction of run 63, judged by
 sign-off's parasitics, slack, electrical, routing, frozen and goals checks alone; not adopted.
+
+[24] on the synthesized netlist of run 65, with the placer's largest timing weight at 4 (run 67), and also
+with density limits in the middle and at the mouth of each sample channel (run 68); trials, with the
+flow's figures after the repair on the global routes for run 67, and run 68 routed and taken through both
+closure passes, judged by sign-off's parasitics, slack, electrical, antenna, clocks and routing checks
+alone (electrical and clocks failed); not adopted.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

@@ -453,3 +453,73 @@ through a 4:2 compressor, or registering resolved candidates beside the compares
 
 Not run on these trials: the eight-state unit bench, an equivalence proof, and any stage past detailed
 placement.
+
+Timing weights in global placement (runs 67 and 68)
+---------------------------------------------------
+
+The placer weights the nets of the worst paths more heavily than the others, from 1.0 at the edge of the
+worst 10% of nets up to 1.9 at the worst slack. The loop's broadcast nets are among the worst, but at
+1.9 the density force still spreads the array over about 1.1 by 0.39 mm (5 to 95% of its registers).
+Runs 67 and 68 raised the largest weight to 4 (``-timing_driven_net_weight_max 4`` in
+``GLOBAL_PLACEMENT_ARGS``) on the synthesized netlist of the build of commit 77a0e4b (run 65), whose
+``1_2_yosys.v`` they reproduced exactly. Placement and the clock tree ran on eight threads, as in run 65,
+and global routing on seven.
+
+Run 67 kept 5 global routing overflows in the channel between ``u_smp_mem2`` and ``u_smp_mem3`` (Metal3
+and Metal5, x = 360 um, y = 648 to 698 um), and the antenna repair's incremental routing then stopped the
+stage::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The read logic of those macros is on timing-critical paths and was pulled into the channel's mouth,
+which reached 87% cell area in a 20 um bin against 43% in run 65. Run 68 therefore added two partial
+blockages for each sample channel at the pin bands' density of 50%: one over the middle strip that the
+pin bands leave free, and one 40 um deep at the mouth. The mouth's worst bin fell to 41%, and global
+routing had no overflow.
+
+==========================================  ==========  ==========  ==========
+figure (flow, slow corner)                  run 65      run 67      run 68
+==========================================  ==========  ==========  ==========
+clock tree, after repair                    -1.451 ns   -1.282 ns   -1.515 ns
+clock tree, after legalization              -1.64 ns    -1.40 ns    -1.52 ns
+global route, before repair                 -2.350 ns   -2.021 ns   -1.962 ns
+global route, after repair                  -1.923 ns   -1.542 ns   -1.537 ns
+global route, TNS after repair              -1106.3 ns  -839.7 ns   -1054.0 ns
+global routing overflow                     0           5           0
+==========================================  ==========  ==========  ==========
+
+The flow's figures are read with both corners loaded and the global-route estimate. Both trials gained
+0.3 to 0.4 ns at global routing, before and after its repair. The array's registers stayed as widely
+spread as in run 65 (x from 573 to 1648 um and y from 951 to 1336 um in run 68), so the gain is in the
+weighted nets themselves rather than in a smaller array. One netlist and one placement each do not show
+how much of the gain is the spread of placement, which earlier runs put near 0.5 ns.
+
+Run 68 was routed and taken through both closure passes (``make final closure`` on seven threads), and
+sign-off's parasitics, slack, electrical, antenna, clocks and routing checks were run on its result:
+
+==========================================  ====================  ====================
+figure (sign-off, slow corner)              run 65 (release 1.5)  run 68
+==========================================  ====================  ====================
+routed base, read by the closure            -1.757 ns             -1.564 ns
+after the first closure pass                -1.470 ns             -1.330 ns
+setup slack, failing endpoints              -1.463 ns, 243        -1.330 ns, 260
+total negative slack                        -219.1 ns             -208.4 ns
+electrical                                  pass                  9 pins over the slew limit
+clocks                                      pass                  1 clock pin at 175.6 ps, typical
+==========================================  ====================  ====================
+
+The first two rows are the closure stage's own figures on sign-off's extraction of its input. The gain
+of about 0.4 ns at global routing shrank to 0.13 ns at sign-off::
+
+   fail setup/func/slow_1p08V_125C: -1.3298 ns (at least 0), u_trellis.u_compare_select.g_four_state.previous_survivor[38]$_DFF_P_/Q to u_trellis.u_compare_select.g_four_state.previous_rotate[38]$_DFF_P_/D; 260 of 10955 endpoints miss, by 208.4 ns in all
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst _233028_/A 1.119 ns (at most 1), place38584/A 1.115 ns (at most 1)
+   fail slew/func/typ_1p20V_25C: 175.63 ps (at most 150), u_interleave.u_ext_out.pending[1]$_DFFE_PN0P_/CLK; 1 of 4937 pins over
+
+Hold, antennas and routing passed. The nine slew misses are the loads of one net of the repair buffer
+``fanout48522``. The first closure pass
+needed three antenna rounds (46 minutes, against 20 in run 65), and its clock sinks reached 3.725 ns
+before it shortened the balance chains, against 3.259 ns in run 65. Why the second pass left the slow
+net and the slow clock pin was not traced. The change is therefore not adopted, and the flow keeps the
+placer's own weights. Run 68 passed the CI's placement checks (``make ci-place check-floorplan
+check-early``), and its floorplan check found the worst bin around the late change's cells at 54.3% at
+placement, against 57.5%. Not run on runs 67 and 68: DRC, LVS, IR drop, the own checks and the late change.
