@@ -78,6 +78,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 66   late change on 65       0.60     GDS, sign-off run (77a0e4b)       -1.52 [6]  -224.3 [6]   0.05 [6]   \-        0    1.213        Release builds
 67   frozen (121e604) [8]    0.60     global route, stopped [24]        -1.54 [9]  -839.7 [9]   \-         5         \-   \-           Loop timing at placement
 68   frozen (121e604) [8]    0.60     two closure passes [24]           -1.33 [6]  -208.4 [6]   \-         0         0    \-           Loop timing at placement
+69   frozen (121e604) [8]    0.60     timing of run 65 [25]             -1.22      -160.2       \-         \-        \-   \-           Loop timing at placement
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -148,6 +149,10 @@ with density limits in the middle and at the mouth of each sample channel (run 6
 flow's figures after the repair on the global routes for run 67, and run 68 routed and taken through both
 closure passes, judged by sign-off's parasitics, slack, electrical, antenna, clocks and routing checks
 alone (electrical and clocks failed); not adopted.
+
+[25] the first revision of run 65 read again with sign-off's database, extraction and SDC at the slow
+corner, with ideal clocks; the figures are sign-off's parasitics with ideal clocks, and no layout was
+built.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

@@ -523,3 +523,53 @@ net and the slow clock pin was not traced. The change is therefore not adopted, 
 placer's own weights. Run 68 passed the CI's placement checks (``make ci-place check-floorplan
 check-early``), and its floorplan check found the worst bin around the late change's cells at 54.3% at
 placement, against 57.5%. Not run on runs 67 and 68: DRC, LVS, IR drop, the own checks and the late change.
+
+Clock and data shares of the routed loop (run 69)
+-------------------------------------------------
+
+Run 69 read the first revision of release 1.5 (run 65, the build of commit 77a0e4b) again in OpenSTA, with
+sign-off's database (``layout/final.odb``), its extraction at the slow corner and ``func.sdc``, once with
+the propagated clock as in sign-off and once with ideal clocks (``unset_propagated_clock [all_clocks]``
+after the SDC). The propagated reading reproduced sign-off's figures exactly. The ideal reading shows how
+much of the miss is the clock tree's skew inside the array and how much is the data path itself:
+
+===========================================  ====================  ====================
+figure (slow corner, sign-off's parasitics)  propagated clock      ideal clock
+===========================================  ====================  ====================
+worst slack, clk group                       -1.463 ns             -1.218 ns
+total negative slack, clk group              -219.1 ns             -160.2 ns
+failing endpoints                            243                   229
+worst start points                           ``previous_rotate``   ``token_backward``,
+                                                                   ``previous_rotate``
+worst path from a register to itself         \-                    -1.179 ns
+===========================================  ====================  ====================
+
+The clock costs the loop 0.25 ns. On the worst propagated path the launching copy of pi is clocked at
+2.83 ns through the balance chain of its tap and the region's clone of the decision gate, and the capturing
+copy at 2.35 ns through another region's clone. A tree that clocked every register of the array at one
+instant would leave the loop at -1.22 ns. Useful skew cannot help a path that returns to its own register,
+and such paths close through every copy of pi that feeds its own state's group. The worst of them, from
+``previous_rotate[15]`` back to itself, misses by 1.18 ns with any clock.
+
+The worst ideal path starts at a copy of the pass direction and ends at a copy of pi:
+
+.. code-block:: text
+
+   Startpoint: u_trellis.token_backward[10]$_DFF_P_
+   Endpoint: u_trellis.u_compare_select.g_four_state.previous_survivor[23]$_DFF_P_
+        3    0.01    0.10    0.35    0.35 v u_trellis.token_backward[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        ...
+        8    0.04    0.28    0.34    1.62 ^ place39951/X (sg13g2_buf_1)
+        ...
+        6    0.16    0.08    0.15    9.10 ^ rebuffer46691/X (sg13g2_buf_16)
+                     0.12    0.04    9.15 ^ u_trellis.u_compare_select.g_four_state.previous_survivor[23]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                     7.93   data required time
+                                    -1.22   slack (VIOLATED)
+
+Its 9.15 ns are 0.35 ns of clock-to-output, 34 logic gates in 5.51 ns and 17 buffers in 3.21 ns, six of
+them in the fanout tree of the pass direction (1.17 ns). The worst path from a copy of pi reaches the same
+slack. Without its buffers the path would arrive at 5.86 ns against 7.93 ns required, so the logic of the
+loop fits its budget, and the miss is the wiring across the array, which repair can only buffer. A
+closure of the loop must therefore remove about 1.2 ns of buffers and wire from every path of the array
+on the routed layout, which the runs above (compaction by timing weights, a fence, copies of sigma and pi,
+restructured sums) have not done.
