@@ -195,7 +195,10 @@ Open, each in signoff/pending with its figure and cause: the add-compare-select
 loop misses the core clock by 1.46 ns at the slow corner in the first
 revision and 1.52 ns in the second, and the restructurings of the RTL and the
 closure steps tried so far did not close it (runs/loop_timing.rst,
-runs/closure_setup_repair.rst). One branch-metric register misses by up to
+runs/closure_setup_repair.rst). Read with ideal clocks on the same parasitics,
+the loop still misses by 1.22 ns, and its worst path carries 3.2 ns of
+buffers against 5.5 ns of logic. Most of the miss is therefore the wiring
+across the array, and the clock tree's skew adds 0.25 ns (run 69). One branch-metric register misses by up to
 0.06 ns in both revisions. The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
