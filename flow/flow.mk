@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(sort $(abspath $(wildcard $(FLOW_RTL)/*.sv)))"
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: snapshot synth floorplan place cts route final closure views pictures power-sources ci-place ci-early check-floorplan
+.PHONY: snapshot synth floorplan place place-probe cts route final closure views pictures power-sources ci-place ci-early check-floorplan
 
 # Copy the RTL of a commit, so that edits in the working tree stay out of a run
 snapshot:
@@ -35,6 +35,13 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# Timing of the legalized placement with ideal clocks, before and after setup repair over every endpoint,
+# the procedure by which runs/loop_timing.rst judges changes to the loop. The design is not written back.
+place-probe:
+	$(ORFS) place
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/place_probe.tcl RUN_LOG_NAME_STEM=place_probe run
+	grep '^PROBE' $(FLOW_LOGS)/place_probe.log
 
 cts:
 	$(ORFS) cts
