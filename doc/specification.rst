@@ -904,7 +904,9 @@ largest logic before derate                        7.149 ns
 The loop is given 7.0 ns of logic at the slow corner before derate, which
 arrives at ``1.05 x (0.41 + 7.0) = 7.78`` ns and leaves 0.16 ns for the clock
 derate on the unshared branches. Synthesis aims at 6.7 ns, which arrives at
-7.47 ns and leaves 0.47 ns for placement and routing.
+7.47 ns and leaves 0.47 ns for placement and routing. The flow's mapping is
+given no delay target, so this aim is checked at placement with ``make
+place-probe``, not in synthesis.
 
 SRAM read path
 ~~~~~~~~~~~~~~

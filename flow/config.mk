@@ -36,6 +36,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+# The area script holds no delay placeholder, so ABC gets no target from the period below, and the
+# delay-oriented script (ABC_AREA = 0) left the loop 0.5 ns worse at placement (runs/loop_timing.rst, run 70).
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 6700

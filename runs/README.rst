@@ -79,6 +79,9 @@ run  RTL                     density  stage reached                     WNS (ns)
 67   frozen (121e604) [8]    0.60     global route, stopped [24]        -1.54 [9]  -839.7 [9]   \-         5         \-   \-           Loop timing at placement
 68   frozen (121e604) [8]    0.60     two closure passes [24]           -1.33 [6]  -208.4 [6]   \-         0         0    \-           Loop timing at placement
 69   frozen (121e604) [8]    0.60     timing of run 65 [25]             -1.22      -160.2       \-         \-        \-   \-           Loop timing at placement
+70   frozen (121e604) [8]    0.60     tree, delay script [26]           -1.85 [3]  -1502.2 [3]  -0.09 [3]  \-        \-   \-           Loop timing at placement
+71   trial terms [27]        0.60     tree [27]                         -1.62 [3]  -795.3 [3]   -0.09 [3]  \-        \-   \-           Loop timing at placement
+72   trial terms [27]        0.60     tree [27]                         -1.72 [3]  -797.0 [3]   -0.04 [3]  \-        \-   \-           Loop timing at placement
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -153,6 +156,15 @@ alone (electrical and clocks failed); not adopted.
 [25] the first revision of run 65 read again with sign-off's database, extraction and SDC at the slow
 corner, with ideal clocks; the figures are sign-off's parasitics with ideal clocks, and no layout was
 built.
+
+[26] synthesized with the flow's delay-oriented ABC script (``ABC_AREA = 0``) from the RTL of release
+1.5 and built through the tree on eight threads; the record gives its placement judged by ``make
+place-probe``; a trial, not adopted.
+
+[27] a trial copy of the RTL of release 1.5 in which the table stage forms the branch terms of every
+candidate for each of its eight winners (run 71 with a carry-save row and a ripple carry, run 72 with the
+sum written as an expression), built through the tree on six and four threads; the record gives the
+placement judged by ``make place-probe``; not adopted.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

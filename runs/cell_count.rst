@@ -73,9 +73,14 @@ run 18 holds 88,688 cells, 25,593 of them buffers, ties and hold delay cells.
 The requirements estimate about 32,000 cells. The logic count is about twice
 that, for three reasons.
 
-- The flow maps for delay (``ABC_AREA = 1``, whose script targets the loop),
-  which gave the compare-select 21,095 cells where the area script above gave
-  12,709.
+- The flow's synthesis settings (the platform's Kogge-Stone adder map and
+  ABC's area script, ``ABC_AREA = 1``) gave the compare-select 21,095 cells
+  where the script above gave 12,709. Which of the two settings makes the
+  difference was not measured. An earlier version of this record said that
+  the flow maps for delay. It does not: the area script holds no ``{D}``
+  placeholder, so the delay target from ``ABC_CLOCK_PERIOD_IN_PS`` reaches
+  no ABC command, and a target of 4,500 ps in place of 6,700 ps gave a
+  byte-identical netlist (runs/loop_timing.rst, run 70).
 - The changes that brought the loop from -3.02 to -2.05 ns at placement
   (runs/loop_timing.rst, runs A to E) added about 15,000 cells: 132 copies of
   the survivor registers, the registered candidates and winners, the pairwise
