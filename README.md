@@ -198,11 +198,48 @@ closure steps tried so far did not close it (runs/loop_timing.rst,
 runs/closure_setup_repair.rst). Read with ideal clocks on the same parasitics,
 the loop still misses by 1.22 ns, and its worst path carries 3.2 ns of
 buffers against 5.5 ns of logic. Most of the miss is therefore the wiring
-across the array, and the clock tree's skew adds 0.25 ns (run 69). One branch-metric register misses by up to
+across the array, and the clock tree's skew adds 0.25 ns (run 69). Three
+later attempts missed as well (runs 70 to 72). The flow's ABC scripts take no
+delay target, and its delay-oriented script made the loop 0.5 ns worse at
+placement. Forming the survivor-dependent branch terms a step ahead took
+0.75 ns of logic out of the loop but gained nothing at placement, since the
+metric select and its net across the array remain, and it moved the worst
+path into the branch tables and added 31 to 36% of cell area, so it was not
+adopted. One branch-metric register misses by up to
 0.06 ns in both revisions. The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
 The block is not signed off.
+
+Three sign-off checks pass with a note that limits what they show, in the
+release 1.5 build:
+
+- `rtl`: 38 of 18,429 compare points rest on 64 random runs of 20,000
+  cycles and are not proven. They are bits 1 and 0 of the known-symbol
+  registers (`window_symbol`, `info_symbol`, `info_start`) and the hot bits
+  `forced_hot[1]` to `[3]` and `[5]` to `[7]`. Known symbols are tail and
+  training symbols, which are 0 or 4, so these bits are 0 once written.
+  Synthesis replaced them by constants, and since the registers have no
+  reset, an induction cannot exclude an unknown value before their first
+  write. This stays open as a proof.
+- `mutants`: two survivors. The decision gate's enable with
+  `!token_backward[LOOP_STAGE]` held at 1 (rtl/eq_trellis.sv) adds one
+  decision-clock edge after the last backward step of a burst. It loads the
+  cleared word, which forward step 0 of the next burst loads again, and no
+  output reads the decision registers in between, so by this reading the
+  mutant cannot change an output. The loader's `tap_write` with `head_valid`
+  held at 1 (rtl/eq_loader.sv) requests a tap write while no beat waits and
+  the beat count is below 8. It writes the word half of the last accepted
+  beat again with the same data, or the high half of the previous burst's
+  parameter word, whose bits feed no field, or after reset a word that every
+  burst's load writes before the engine reads it. Neither reading is a
+  formal proof, and no test can catch these mutants at the outputs.
+- `crossings`: the shift-mode entry for `rst_n` and `presetn` (the tester
+  drives every reset from its port while test mode bypasses the
+  synchronizers) is listed with its reason and not verified, since the check
+  does not search the shift mode. The scan shift simulation holds both
+  resets inactive, so the bypass is not exercised by any test. This stays
+  open.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
