@@ -82,6 +82,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 70   frozen (121e604) [8]    0.60     tree, delay script [26]           -1.85 [3]  -1502.2 [3]  -0.09 [3]  \-        \-   \-           Loop timing at placement
 71   trial terms [27]        0.60     tree [27]                         -1.62 [3]  -795.3 [3]   -0.09 [3]  \-        \-   \-           Loop timing at placement
 72   trial terms [27]        0.60     tree [27]                         -1.72 [3]  -797.0 [3]   -0.04 [3]  \-        \-   \-           Loop timing at placement
+73   trial copies [28]       0.60     tree [28]                         -1.40 [3]  -883.4 [3]    0.00 [3]  \-        \-   \-           Loop timing at placement
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -165,6 +166,10 @@ place-probe``; a trial, not adopted.
 candidate for each of its eight winners (run 71 with a carry-save row and a ripple carry, run 72 with the
 sum written as an expression), built through the tree on six and four threads; the record gives the
 placement judged by ``make place-probe``; not adopted.
+
+[28] a trial copy of the RTL of release 1.5 with the known-symbol masks registered at the table stage
+and a kept copy of the pass direction for each candidate, built through the tree on six threads; the
+record gives the placement judged by ``make place-probe``; not adopted.
 
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.

@@ -146,6 +146,8 @@ placed design, and `signoff run --early` on it.
 Other targets: `make bench` (the bench alone), `make lockstep` (current RTL
 against the first verified RTL over every bench run), `make cases` (the
 model's test cases), `make synth floorplan place cts route final` (the flow),
+`make place-probe` (the placed design's timing before and after setup repair
+over every endpoint, by which changes to the loop are judged),
 `make closure` (the closure ECO on the routed layout in two passes, which
 gives the first revision's final layout), `make check-clocks check-scan check-idle-power
 check-four-state` (the project's own checks on a database), `make eco-tree
@@ -198,14 +200,16 @@ closure steps tried so far did not close it (runs/loop_timing.rst,
 runs/closure_setup_repair.rst). Read with ideal clocks on the same parasitics,
 the loop still misses by 1.22 ns, and its worst path carries 3.2 ns of
 buffers against 5.5 ns of logic. Most of the miss is therefore the wiring
-across the array, and the clock tree's skew adds 0.25 ns (run 69). Three
-later attempts missed as well (runs 70 to 72). The flow's ABC scripts take no
+across the array, and the clock tree's skew adds 0.25 ns (run 69). Four
+later attempts missed as well (runs 70 to 73). The flow's ABC scripts take no
 delay target, and its delay-oriented script made the loop 0.5 ns worse at
 placement. Forming the survivor-dependent branch terms a step ahead took
 0.75 ns of logic out of the loop but gained nothing at placement, since the
 metric select and its net across the array remain, and it moved the worst
 path into the branch tables and added 31 to 36% of cell area, so it was not
-adopted. One branch-metric register misses by up to
+adopted. Copies of the pass direction for each candidate, with the
+known-symbol masks registered a step ahead, left the loop where it was
+(run 73). One branch-metric register misses by up to
 0.06 ns in both revisions. The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
