@@ -171,6 +171,8 @@ placement judged by ``make place-probe``; not adopted.
 and a kept copy of the pass direction for each candidate, built through the tree on six threads; the
 record gives the placement judged by ``make place-probe``; not adopted.
 
+Run 74 was a synthesis alone and has no row (runs/loop_timing.rst, Run G written again).
+
 Run 1 used a stand-in for the whole design with the exact top ports and the twelve macros, and run 2 the
 committed control units with a stand-in engine of the same ports, before the engine's RTL was committed.
 Runs 3 and 4 used the RTL of the working tree at that time. The fault tests of the project's own checks
