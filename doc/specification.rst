@@ -164,6 +164,11 @@ a-priori values ``Li(n)`` of the bits that are 0 in symbol ``t``:
 
     ``A_n(t) = sum over i with bit i of t equal to 0 of Li(n)``
 
+The engine registers ``A_n(t)`` for the symbols with two or three zero bits
+(2, 3, 4 and 6) one pipeline stage ahead of the branch metric tables, from
+the same a-priori values one register earlier. The table stage then holds
+only the additions of ``B_n`` and its orientation for the pass.
+
 The branch metric from state ``s`` to state ``t``, with ``p`` the decision
 stored for ``s``, is
 

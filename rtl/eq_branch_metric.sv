@@ -11,6 +11,7 @@ module eq_branch_metric #(
   input  logic                           backward,
   input  logic [191:0]                   correlation,
   input  logic [17:0]                    apriori,
+  input  logic [17:0]                    apriori_next,
   input  logic [SYMBOLS*3-1:0]           stored,
   output logic [SYMBOLS*SYMBOLS*11-1:0]  branch,
   output logic [SYMBOLS*SYMBOLS*9-1:0]   survivor,
@@ -22,6 +23,7 @@ module eq_branch_metric #(
 
   logic [SYMBOLS*8-1:0]           cross01;
   logic [SYMBOLS*8-1:0]           cross12;
+  wire  signed [9:0]              apriori_term [SYMBOLS];
   logic signed [9:0]              target_term [SYMBOLS];
   logic signed [8:0]              stored_term [SYMBOLS];
   logic signed [10:0]             row_term [SYMBOLS];
@@ -41,17 +43,29 @@ module eq_branch_metric #(
     end
   end
 
-  // Add the a-priori values of the zero bits
+  // Sum the a-priori values of the zero bits. Sums of two or three values
+  // are registered from the next step's values, to keep their adders out
+  // of the table stage.
+  for (genvar t = 0; t < SYMBOLS; t++) begin : g_apriori
+    localparam int ZEROS = 3 - int'(BIT_SET[t]) - int'(BIT_SET[8 + t]) - int'(BIT_SET[16 + t]);
+
+    if (ZEROS > 1) begin : g_early
+      logic signed [ZEROS+4:0] sum;
+
+      always_ff @(posedge clk) begin
+        sum <= (ZEROS + 5)'(zero_bit_sum(apriori_next, t));
+      end
+
+      assign apriori_term[t] = 10'(sum);
+    end else begin : g_late
+      assign apriori_term[t] = zero_bit_sum(apriori, t);
+    end
+  end
+
+  // Add the a-priori sums
   always_comb begin
     for (int t = 0; t < SYMBOLS; t++) begin
-      logic signed [9:0] apriori_term;
-      apriori_term = '0;
-      for (int i = 0; i < 3; i++) begin
-        if (!BIT_SET[8 * i + t]) begin
-          apriori_term = apriori_term + 10'($signed(apriori[6 * i +: 6]));
-        end
-      end
-      target_term[t] = 10'($signed(correlation[8 * t +: 8])) + apriori_term;
+      target_term[t] = 10'($signed(correlation[8 * t +: 8])) + apriori_term[t];
     end
   end
 
@@ -103,5 +117,17 @@ module eq_branch_metric #(
     branch <= branch_next;
     survivor <= survivor_next;
   end
+
+  // Sum of the a-priori values of a symbol's zero bits
+  function automatic logic signed [9:0] zero_bit_sum(input logic [17:0] values, input int symbol);
+    logic signed [9:0] sum;
+    sum = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (!BIT_SET[8 * i + symbol]) begin
+        sum = sum + 10'($signed(values[6 * i +: 6]));
+      end
+    end
+    return sum;
+  endfunction
 
 endmodule

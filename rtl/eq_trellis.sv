@@ -404,6 +404,7 @@ module eq_trellis #(
     .backward       (token_backward[TABLE_STAGE]),
     .correlation    (correlation),
     .apriori        (info_apriori[TABLE_STAGE]),
+    .apriori_next   (info_apriori[TABLE_STAGE-1]),
     .stored         (stored),
     .branch         (branch),
     .survivor       (survivor),
