@@ -54,7 +54,9 @@ m = 0   m = 1   m = 2   m = 3   m = 4   m = 5   m = 6   m = 7
 
 The training sequence code ``tsc`` (0 to 7) selects one of the following 26-bit
 sequences, sent first bit first on symbols 61 to 86. A training bit of 1 is
-symbol 0 and a bit of 0 is symbol 4.
+symbol 0 and a bit of 0 is symbol 4. Every known symbol is therefore 0 or 4,
+and the engine holds a known symbol as its bit 2 alone. In the four-state
+variant, the start state that a known symbol fixes is always state 0.
 
 ===  ==========================
 tsc  training bits

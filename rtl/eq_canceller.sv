@@ -12,14 +12,14 @@ module eq_canceller (
   input  logic              enter_forward,
   input  logic              enter_backward,
   input  logic              enter_known,
-  input  logic [2:0]        enter_symbol,
+  input  logic              enter_high,
   input  logic [1:0]        enter_group,
   input  logic [31:0]       sample,
   output logic [11:0]       cancelled_i,
   output logic [11:0]       cancelled_q,
   output logic [17:0]       apriori,
   output logic [1:0]        known,
-  output logic [5:0]        known_symbol
+  output logic [1:0]        known_high
 );
 
   logic                word_clk;
@@ -27,7 +27,7 @@ module eq_canceller (
   logic [53:0]         word;
   logic [17:0]         entering;
   logic                window_known [6];
-  logic [2:0]          window_symbol [6];
+  logic                window_high [6];
   logic [17:0]         window_values [6];
   logic signed [10:0]  product_i_next [3];
   logic signed [10:0]  product_q_next [3];
@@ -83,25 +83,25 @@ module eq_canceller (
     if (window_clear) begin
       for (int k = 0; k < 6; k++) begin
         window_known[k] <= 1'b1;
-        window_symbol[k] <= '0;
+        window_high[k] <= 1'b0;
         window_values[k] <= '0;
       end
     end else if (enter_forward) begin
       window_known[0] <= enter_known;
-      window_symbol[0] <= enter_symbol;
+      window_high[0] <= enter_high;
       window_values[0] <= entering;
       for (int k = 1; k < 6; k++) begin
         window_known[k] <= window_known[k-1];
-        window_symbol[k] <= window_symbol[k-1];
+        window_high[k] <= window_high[k-1];
         window_values[k] <= window_values[k-1];
       end
     end else begin
       window_known[5] <= enter_known;
-      window_symbol[5] <= enter_symbol;
+      window_high[5] <= enter_high;
       window_values[5] <= entering;
       for (int k = 0; k < 5; k++) begin
         window_known[k] <= window_known[k+1];
-        window_symbol[k] <= window_symbol[k+1];
+        window_high[k] <= window_high[k+1];
         window_values[k] <= window_values[k+1];
       end
     end
@@ -109,7 +109,7 @@ module eq_canceller (
 
   assign apriori = window_values[0];
   assign known = {window_known[1], window_known[0]};
-  assign known_symbol = {window_symbol[1], window_symbol[0]};
+  assign known_high = {window_high[1], window_high[0]};
 
   // Form the soft symbols of taps 3 to 5
   always_comb begin
@@ -127,8 +127,9 @@ module eq_canceller (
           smallest = magnitude[4:0];
         end
       end
+      // Known symbols are 0 or 4
       if (window_known[k+3]) begin
-        symbol = window_symbol[k+3];
+        symbol = {window_high[k+3], 2'b00};
         smallest = 5'd16;
       end
       product_i_next[k] = project(tap_i[10 * k +: 10], tap_q[10 * k +: 10], symbol);

@@ -87,17 +87,16 @@ module eq_trellis #(
   logic [11:0]                         cancelled_q;
   logic [17:0]                         window_apriori;
   logic [1:0]                          window_known;
-  logic [5:0]                          window_symbol;
+  logic [1:0]                          window_high;
   logic [8:0]                          enter_position;
   logic                                enter_forward;
   logic                                enter_backward;
   logic                                enter_known;
-  logic [2:0]                          enter_symbol;
+  logic                                enter_high;
   logic [1:0]                          enter_group;
   logic                                info_forced [STAGES];
-  logic [2:0]                          info_symbol [STAGES];
+  logic                                info_high [STAGES];
   logic                                info_start_forced [STAGES];
-  logic [1:0]                          info_start [STAGES];
   logic [17:0]                         info_apriori [STAGES];
 
   logic [191:0]                        correlation;
@@ -109,6 +108,8 @@ module eq_trellis #(
   logic [SYMBOLS*8-1:0]                cross_term;
   logic [23:0]                         stored;
   logic                                forced;
+  logic                                forced_zero;
+  logic                                forced_four;
   logic [SYMBOLS-1:0]                  forced_hot;
   logic [3:0]                          start_allowed;
   logic                                load_stored;
@@ -273,9 +274,10 @@ module eq_trellis #(
 
   assign enter_position = entering_position(token_backward[ENTER_STAGE-1], token_step[ENTER_STAGE-1]);
 
+  // Tail and training symbols are 0 or 4, so a known symbol is held as its bit 2
   always_ff @(posedge unit_clk) begin
     enter_known <= !is_data(enter_position);
-    enter_symbol <= training_symbol(enter_position, tsc);
+    enter_high <= training_high(enter_position, tsc);
     enter_group <= data_group(enter_position);
   end
 
@@ -291,14 +293,14 @@ module eq_trellis #(
     .enter_forward  (enter_forward),
     .enter_backward (enter_backward),
     .enter_known    (enter_known),
-    .enter_symbol   (enter_symbol),
+    .enter_high     (enter_high),
     .enter_group    (enter_group),
     .sample         (smp_rdata),
     .cancelled_i    (cancelled_i),
     .cancelled_q    (cancelled_q),
     .apriori        (window_apriori),
     .known          (window_known),
-    .known_symbol   (window_symbol)
+    .known_high     (window_high)
   );
 
   // Carry the step's symbol to the tables and the output. The 8-state
@@ -306,14 +308,14 @@ module eq_trellis #(
   always_ff @(posedge unit_clk) begin
     if (token_backward[SYMBOL_STAGE] || STATES == 4) begin
       info_forced[SYMBOL_STAGE+1] <= window_known[0];
-      info_symbol[SYMBOL_STAGE+1] <= window_symbol[2:0];
+      info_high[SYMBOL_STAGE+1] <= window_high[0];
     end else begin
       info_forced[SYMBOL_STAGE+1] <= window_known[1];
-      info_symbol[SYMBOL_STAGE+1] <= window_symbol[5:3];
+      info_high[SYMBOL_STAGE+1] <= window_high[1];
     end
     for (int k = SYMBOL_STAGE + 2; k <= TABLE_STAGE; k++) begin
       info_forced[k] <= info_forced[k-1];
-      info_symbol[k] <= info_symbol[k-1];
+      info_high[k] <= info_high[k-1];
     end
     info_apriori[SYMBOL_STAGE+1] <= window_apriori;
     for (int k = SYMBOL_STAGE + 2; k <= OUTPUT_STAGE; k++) begin
@@ -321,14 +323,13 @@ module eq_trellis #(
     end
   end
 
-  // Carry the start state that a known symbol n - 1 fixes
+  // Carry the start state that a known symbol n - 1 fixes, which is always
+  // state 0 since bits 1 and 0 of a known symbol are 0
   if (STATES == 4) begin : g_start_info
     always_ff @(posedge unit_clk) begin
       info_start_forced[SYMBOL_STAGE+1] <= window_known[1] && !token_backward[SYMBOL_STAGE];
-      info_start[SYMBOL_STAGE+1] <= window_symbol[4:3];
       for (int k = SYMBOL_STAGE + 2; k <= TABLE_STAGE; k++) begin
         info_start_forced[k] <= info_start_forced[k-1];
-        info_start[k] <= info_start[k-1];
       end
     end
   end
@@ -413,17 +414,20 @@ module eq_trellis #(
 
   always_ff @(posedge table_clk) begin
     forced <= info_forced[TABLE_STAGE];
-    for (int s = 0; s < SYMBOLS; s++) begin
-      forced_hot[s] <= info_forced[TABLE_STAGE] && info_symbol[TABLE_STAGE] == 3'(s);
-    end
+    forced_zero <= info_forced[TABLE_STAGE] && !info_high[TABLE_STAGE];
+    forced_four <= info_forced[TABLE_STAGE] && info_high[TABLE_STAGE];
   end
 
+  assign forced_hot = {3'd0, forced_four, 3'd0, forced_zero};
+
   if (STATES == 4) begin : g_start_allowed
+    logic start_open;
+
     always_ff @(posedge table_clk) begin
-      for (int u = 0; u < 4; u++) begin
-        start_allowed[u] <= !info_start_forced[TABLE_STAGE] || info_start[TABLE_STAGE] == 2'(u);
-      end
+      start_open <= !info_start_forced[TABLE_STAGE];
     end
+
+    assign start_allowed = {{3{start_open}}, 1'b1};
   end else begin : g_start_free
     assign start_allowed = '1;
   end
@@ -536,16 +540,16 @@ module eq_trellis #(
     return 2'(index - 7'(data_word(position)) * 7'd3);
   endfunction
 
-  // Known symbol of a tail or training position
-  function automatic logic [2:0] training_symbol(input logic [8:0] position, input logic [2:0] code);
+  // Bit 2 of the known symbol of a tail or training position
+  function automatic logic training_high(input logic [8:0] position, input logic [2:0] code);
     logic [4:0]  offset;
     logic [25:0] bits;
     if (position >= 9'd61 && position <= 9'd86) begin
       offset = 5'(9'd86 - position);
       bits = training_bits(code);
-      return bits[offset] ? 3'd0 : 3'd4;
+      return !bits[offset];
     end
-    return 3'd0;
+    return 1'b0;
   endfunction
 
   // Tap word read in each setup cycle
