@@ -138,7 +138,7 @@
    output logic        burst_busy,
    output logic        burst_done,
    output logic        tap_rd,
-@@ -285,6 +286,7 @@
+@@ -287,6 +288,7 @@
      .tap_i          (tap_i[59:30]),
      .tap_q          (tap_q[59:30]),
      .use_apriori    (use_apriori),
