@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 include model/model.mk
 include tb/bench.mk
 include tb/lockstep.mk
+include tb/formal/loader_tap_write.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
