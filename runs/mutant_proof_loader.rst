@@ -5,8 +5,11 @@ The mutant check leaves one survivor in ``eq_loader``: ``head_valid`` stuck at 1
 in ``tap_write <= head_valid & (beat < 8'd8)``. The mutant requests a tap write
 in every cycle where no beat waits and the beat count is below 8, so its
 ``tap_write`` differs from the loader's and the extra writes reach the tap
-memory's pins. ``make mutant-proof-loader`` proves that a reader of the loader
-still sees the same thing in every cycle from reset.
+memory's pins. ``make mutant-proof-loader`` proves, under the assumptions
+below, that the loader's other outputs are the same in every cycle from reset,
+and that a reader of the halves that the current load has written sees the
+same tap fields. That the engine reads no other half is argued from the RTL
+and not proved (see Limits).
 
 Proof
 -----
@@ -95,7 +98,7 @@ The proof ends with these lines::
 
     SBY  8:15:29 [build/formal/loader_tap_write/proof/proof] summary: successful proof by k-induction.
     loader proof: sby task proof ended PASS after 12 s
-    PROVED: eq_loader with head_valid stuck at 1 in tap_write gives the same loader outputs and tap memory contents as eq_loader
+    PROVED: eq_loader with head_valid stuck at 1 in tap_write gives the same loader outputs as eq_loader, and the same tap fields in every half of the current load
 
 The reach task covers the mutant's extra write inside a load, on a half that is
 compared, at step 9, so the assumptions leave the mutated behaviour reachable.

@@ -68,7 +68,7 @@ fi
 run_task proof
 case $status in
   PASS)
-    echo "PROVED: eq_loader with head_valid stuck at 1 in tap_write gives the same loader outputs and tap memory contents as eq_loader"
+    echo "PROVED: eq_loader with head_valid stuck at 1 in tap_write gives the same loader outputs as eq_loader, and the same tap fields in every half of the current load"
     ;;
   FAIL)
     echo "loader proof: FAIL, a difference is reachable, trace in $work/proof/engine_0"
