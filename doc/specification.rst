@@ -1032,9 +1032,20 @@ where the routed wires came out far longer than placed (runs/late_change_repair.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 121e604, the last change to ``rtl/`` at the time of
-the freeze (four states, replicated survivor selects). The outline derived
-under Floorplan from that RTL is fixed from then on.
+The RTL is frozen at commit 58a4a7a, the last change to ``rtl/`` for release
+1.6. The first freeze was at commit 121e604 (four states, replicated survivor
+selects), and the outline derived under Floorplan from that RTL is fixed from
+then on. The two changes since then have their reasons in release 1.5's
+sign-off run:
+
+- The a-priori sums of the branch metric are registered a stage ahead of the
+  tables (commit f5e3bc9), since ``branch[274]`` missed setup by 0.05 ns on a
+  path from ``info_apriori``.
+- A known symbol is held as its bit 2 alone (commit 58a4a7a), since the rtl
+  check left the 38 constant bits of the known-symbol registers unproved.
+
+Both keep every output cycle-identical to the first verified RTL (make
+lockstep, 12 runs, no mismatch).
 
 =========================  ==========================================
 item                       value

@@ -83,6 +83,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 71   trial terms [27]        0.60     tree [27]                         -1.62 [3]  -795.3 [3]   -0.09 [3]  \-        \-   \-           Loop timing at placement
 72   trial terms [27]        0.60     tree [27]                         -1.72 [3]  -797.0 [3]   -0.04 [3]  \-        \-   \-           Loop timing at placement
 73   trial copies [28]       0.60     tree [28]                         -1.40 [3]  -883.4 [3]    0.00 [3]  \-        \-   \-           Loop timing at placement
+75   frozen (58a4a7a) [8]    0.60     placement, repair probe [29]      -0.80      -120.1       \-         \-        \-   \-           Table stage and known symbols
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -170,6 +171,10 @@ placement judged by ``make place-probe``; not adopted.
 [28] a trial copy of the RTL of release 1.5 with the known-symbol masks registered at the table stage
 and a kept copy of the pass direction for each candidate, built through the tree on six threads; the
 record gives the placement judged by ``make place-probe``; not adopted.
+
+[29] the RTL of release 1.6, placed on four threads and judged by ``make place-probe`` (unbounded setup
+repair, ideal clocks, placement parasitics); the release 1.6 build placed the same design on eight threads
+with identical probe lines.
 
 Run 74 was a synthesis alone and has no row (runs/loop_timing.rst, Run G written again).
 
