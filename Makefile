@@ -9,6 +9,7 @@ include model/model.mk
 include tb/bench.mk
 include tb/lockstep.mk
 include tb/formal/loader_tap_write.mk
+include tb/formal/trellis_decision_gate.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
