@@ -76,14 +76,19 @@ Results
 
 The engine is ``smtbmc z3`` in prove mode (k-induction).
 
-===========================================  =====  ==========  =====================================
-command                                      depth  run time    result
-===========================================  =====  ==========  =====================================
-``TRELLIS_PROOF_DEPTH=3 make                 3      20 min      base case passed in 38 s, induction
-trellis-gate-proof``, copies not shared                         step not decided, run stopped
-``TRELLIS_PROOF_TIMEOUT=600 make             2      600 s       base case passed in 24 s, induction
-trellis-gate-proof``, copies shared                             step not decided, script FAILED
-===========================================  =====  ==========  =====================================
+=======================  =================  =====  ========  ==========================================
+command                  copies             depth  run time  result
+=======================  =================  =====  ========  ==========================================
+``make`` (see below)     logic not shared   3      20 min    base case passed in 38 s, induction step
+                                                             not decided, run stopped
+``make`` (see below)     logic shared       2      600 s     base case passed in 24 s, induction step
+                                                             not decided, script FAILED
+=======================  =================  =====  ========  ==========================================
+
+The first run was ``TRELLIS_PROOF_DEPTH=3 make trellis-gate-proof`` on an
+earlier state of the pairing script that did not share the logic. The second
+was ``TRELLIS_PROOF_TIMEOUT=600 make trellis-gate-proof`` on the committed
+script.
 
 The script ends with::
 
