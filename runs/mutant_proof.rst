@@ -107,10 +107,19 @@ Bad input
 
 ``make trellis-gate-proof-killed`` runs the same script on a copy with
 ``token_step[TABLE_STAGE] == 8'd0`` held at 0 in the same enable, so forward
-step 0 no longer loads the cleared decisions. That target passes only if the
-script fails. The run of this record is given in the next section.
+step 0 no longer loads the cleared decisions. The target passes only if the
+script reports a counterexample.
+
+It was run as ``TRELLIS_PROOF_DEPTH=16 TRELLIS_PROOF_TIMEOUT=720 make
+trellis-gate-proof-killed``, on a target that still accepted any failure of
+the script. The copy was made and the miter prepared, but the base case took
+more than 3 minutes for step 4 alone, and the first mismatch is expected near
+step 13 (forward step 0 reaches the loop stage 12 cycles after
+``burst_start``). No counterexample was produced within the limit, so the
+check has not yet been seen to fail on a bad input.
 
 Not checked
 -----------
 
-``STATES=8`` was not run. Scan mode was not covered.
+The bad-input demonstration gave no counterexample. ``STATES=8`` was not
+run, and scan mode was not covered.

@@ -12,8 +12,10 @@ trellis-gate-proof:
 
 # check that the same proof gives a counterexample for a mutant that changes an output
 trellis-gate-proof-killed:
-	@if tb/formal/trellis_decision_gate.sh killed; then \
-		echo "trellis gate proof (killed): FAILED, the changed mutant was not caught"; exit 1; \
-	else \
+	@mkdir -p build/formal
+	@tb/formal/trellis_decision_gate.sh killed | tee build/formal/trellis_gate_killed.log; \
+	if grep -q 'FAILED: counterexample' build/formal/trellis_gate_killed.log; then \
 		echo "trellis gate proof (killed): the changed mutant gives a counterexample, as it must"; \
+	else \
+		echo "trellis gate proof (killed): FAILED, no counterexample for the changed mutant"; exit 1; \
 	fi
