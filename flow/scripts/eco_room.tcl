@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bin_size [expr {round(40.0 * $dbu)}]
 set room_density 0.50
-set receiving_density 0.45
+# Let bins up to 55% take moved cells, below the 60% limit. Where the array around the read registers is
+# near 60%, a limit of 45% found no bin within six and left the room at 69%.
+set receiving_density 0.55
 set search_bins 6
 
 # Find the register file and the a-priori read registers
