@@ -6,7 +6,6 @@ set -u -o pipefail
 mode=${1:-survivor}
 work=${TRELLIS_PROOF_DIR:-build/formal/trellis_decision_gate}/$mode
 timeout_seconds=${TRELLIS_PROOF_TIMEOUT:-1800}
-depth=${TRELLIS_PROOF_DEPTH:-2}
 states=${TRELLIS_PROOF_STATES:-4}
 root=$(pwd)
 formal=$root/tb/formal
@@ -20,10 +19,20 @@ fail() {
   exit 1
 }
 
-enable="(token_valid[LOOP_STAGE] && !token_backward[LOOP_STAGE]) || (token_valid[TABLE_STAGE] && (token_backward[TABLE_STAGE] || token_step[TABLE_STAGE] == 8'd0))"
+# Pick the expression and its mutation
 case $mode in
-  survivor) mutated="(token_valid[LOOP_STAGE] && 1'b1) || (token_valid[TABLE_STAGE] && (token_backward[TABLE_STAGE] || token_step[TABLE_STAGE] == 8'd0))" ;;
-  killed) mutated="(token_valid[LOOP_STAGE] && !token_backward[LOOP_STAGE]) || (token_valid[TABLE_STAGE] && (token_backward[TABLE_STAGE] || 1'b0))" ;;
+  survivor)
+    depth=${TRELLIS_PROOF_DEPTH:-1}
+    expression="(token_valid[LOOP_STAGE] && !token_backward[LOOP_STAGE]) || (token_valid[TABLE_STAGE] && (token_backward[TABLE_STAGE] || token_step[TABLE_STAGE] == 8'd0))"
+    mutated="(token_valid[LOOP_STAGE] && 1'b1) || (token_valid[TABLE_STAGE] && (token_backward[TABLE_STAGE] || token_step[TABLE_STAGE] == 8'd0))"
+    ;;
+  killed)
+    # The tap request first differs two cycles after the reset, so a base
+    # case of three steps reaches it.
+    depth=${TRELLIS_PROOF_DEPTH:-3}
+    expression="tap_rd <= count + 9'd1 >= TAP_FIRST && count + 9'd1 <= TAP_LAST;"
+    mutated="tap_rd <= 1'b0 && count + 9'd1 <= TAP_LAST;"
+    ;;
   *) fail "unknown mode $mode, use survivor or killed" ;;
 esac
 
@@ -35,15 +44,15 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # Copy the trellis with the one expression changed
-say "copying rtl/eq_trellis.sv with the decision gate enable mutated"
-pattern=$(printf '%s' "$enable" | sed 's/[][\.*^$/]/\\&/g')
+say "copying rtl/eq_trellis.sv with one expression mutated"
+pattern=$(printf '%s' "$expression" | sed 's/[][\.*^$/]/\\&/g')
 replacement=$(printf '%s' "$mutated" | sed 's/[\/&]/\\&/g')
-found=$(grep -c -F -- "$enable" rtl/eq_trellis.sv)
-[ "$found" = 1 ] || fail "the enable expression occurs $found times in rtl/eq_trellis.sv, not once"
+found=$(grep -c -F -- "$expression" rtl/eq_trellis.sv)
+[ "$found" = 1 ] || fail "the expression occurs $found times in rtl/eq_trellis.sv, not once"
 sed -E 's/^(\s*module\s+)eq_trellis\b/\1eq_trellis_mutant/' rtl/eq_trellis.sv | sed "s/$pattern/$replacement/" > "$work/eq_trellis_mutant.sv"
 changed=$(diff rtl/eq_trellis.sv "$work/eq_trellis_mutant.sv" | grep -c '^>')
-[ "$changed" = 2 ] || fail "the copy differs in $changed lines, not in the module line and the enable"
-grep -q -F -- "$mutated" "$work/eq_trellis_mutant.sv" || fail "the mutated enable is missing from the copy"
+[ "$changed" = 2 ] || fail "the copy differs in $changed lines, not in the module line and the expression"
+grep -q -F -- "$mutated" "$work/eq_trellis_mutant.sv" || fail "the mutated expression is missing from the copy"
 diff rtl/eq_trellis.sv "$work/eq_trellis_mutant.sv" | grep '^>' | sed 's/^>\s*/    /'
 
 # Flatten the miter and turn the gated clocks into enables. The latch
@@ -65,6 +74,7 @@ proc
 opt_expr -mux_undef t:\$mux a:src=*trellis_clock_gate_cell.sv* %i
 flatten
 memory_map
+opt_expr
 opt_clean
 formalff -declockgate
 opt_clean
@@ -79,10 +89,13 @@ write_json $work/miter.json
 EOF
 yosys -q -l "$work/prepare.log" "$work/prepare.ys" > /dev/null 2>&1 || { grep -m 5 -i 'error' "$work/prepare.log"; fail "yosys could not prepare the miter, see $work/prepare.log"; }
 
-# Share the start state and hold the rest of the copies equal
+# Share the start state and hold the rest of the copies equal. Each free
+# group is named with the original's bit under which it must match.
 say "pairing the flops of both copies"
 python3 "$formal/trellis_decision_gate_pair.py" "$work/miter.json" "$work/paired.json" trellis_decision_gate \
-  'u_compare_select\.(decision|g_four_state\.(symbol_high|previous_))|decision_delay' || fail "the flops of both copies do not pair"
+  "u_compare_select\.(decision|g_four_state\.(symbol_high|previous_))=token_valid[10]" \
+  "decision_delay\[0\]=token_valid[11]" \
+  "decision_delay\[1\]=fwd_wr[0]" || fail "the flops of both copies do not pair"
 
 cat > "$work/proof.sby" <<EOF
 [options]
