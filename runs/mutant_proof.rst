@@ -3,16 +3,17 @@ Decision gate mutant proof
 
 The sign-off mutation check leaves a survivor in ``rtl/eq_trellis.sv``: in
 the enable of ``u_decision_gate`` the term ``!token_backward[LOOP_STAGE]`` is
-held at 1. ``make trellis-gate-proof`` tries to prove that this mutant and the
-original trellis give the same outputs in every cycle from reset. The proof
-did not finish, so the survivor stays listed.
+held at 1. ``make trellis-gate-proof`` proves that this mutant and the
+original trellis give the same outputs in every cycle from reset, under the
+assumptions below. The proof closes on ``smtbmc yices`` only. On ``smtbmc
+z3`` the induction step stays undecided.
 
 Method
 ------
 
 ``tb/formal/trellis_decision_gate.sh`` copies ``rtl/eq_trellis.sv`` into
 ``build/formal/trellis_decision_gate/`` with sed, renames the module to
-``eq_trellis_mutant`` and replaces the enable expression, found by its text.
+``eq_trellis_mutant`` and replaces the mutated expression, found by its text.
 The copy must differ in exactly those two lines. The miter
 (``tb/formal/trellis_decision_gate.sv``) drives both copies, with
 ``STATES=4`` as in the top, from the same free inputs.
@@ -22,14 +23,35 @@ Each clock gate is read through ``tb/formal/trellis_clock_gate_cell.sv``
 flop into a flop on ``clk`` with the gate input as its enable. The pass runs
 twice, since the window, word and group gates sit behind the unit gate. The
 script fails if a latch with a reader or a flop on another clock remains.
+``opt_expr`` runs after ``memory_map`` so that the read and write
+multiplexers of ``decision_delay``, whose selects are constant, fold away.
 
 ``tb/formal/trellis_decision_gate_pair.py`` pairs every flop bit of the two
-copies by name (3,928 pairs) and fails on any bit without a partner. Both
-copies start from the same unknown state, and 3,732 pairs are asserted equal
-in every cycle. The 196 bits of the decision registers and of
-``decision_delay`` are left free. Wherever the mutant reads a bit that is
-asserted equal, it reads the original's bit, which keeps the equality
-proved but lets both copies share their logic.
+copies by name and fails on any bit without a partner. Both copies start
+from the same unknown state.
+
+=====================  ======  ======================================================
+flop bits              pairs   treatment
+=====================  ======  ======================================================
+all other registers    3,539   asserted equal in every cycle, one assertion per
+                               register (133 registers)
+decision registers     148     free, the mutant reads the original's bits while
+                               ``token_valid[LOOP_STAGE]`` is high
+``decision_delay[0]``  24      free, the mutant reads the original's bits while
+                               ``token_valid[LOOP_STAGE+1]`` is high
+``decision_delay[1]``  24      free, read only by the output comparison
+=====================  ======  ======================================================
+
+Where the logic of either copy reads a bit that is asserted equal, it reads
+the mutant's bit, so that both copies share that logic. For a free group the
+mutant reads ``condition ? original : mutant``. The mux is built as its
+Shannon expansion: the 8,344 cells of the mutant behind the decision
+registers are copied with the original's bits as inputs, which makes the
+copy identical to the original's logic, and the 480 flop inputs that the
+mutant takes from that logic select between the copy and its own logic.
+This is sound because the miter asserts that each group is equal under its
+condition, the same induction proves those assertions, and every assertion
+of the miter reads the mutant's own flops, not the muxed bits.
 
 The miter asserts, beside the outputs:
 
@@ -74,52 +96,73 @@ interface: it takes ``fwd_wdata`` only while ``fwd_wr`` is high, so
 Results
 -------
 
-The engine is ``smtbmc z3`` in prove mode (k-induction).
+The survivor is PROVED equivalent to the original on ``smtbmc yices`` at
+depth 1, under the assumptions above. Every run is ``mode prove``
+(k-induction). Runs 1 and 2 are on an earlier RTL state and pairing. Run 5
+checks the parts of the equality one at a time, with the rest assumed, to
+find where the time goes, and proves nothing on its own.
 
-=======================  =================  =====  ========  ==========================================
-command                  copies             depth  run time  result
-=======================  =================  =====  ========  ==========================================
-``make`` (see below)     logic not shared   3      20 min    base case passed in 38 s, induction step
-                                                             not decided, run stopped
-``make`` (see below)     logic shared       2      600 s     base case passed in 24 s, induction step
-                                                             not decided, script FAILED
-=======================  =================  =====  ========  ==========================================
+===  ==================================  ======  =====  ========  ===========================================
+run  model                               solver  depth  run time  result
+===  ==================================  ======  =====  ========  ===========================================
+1    logic not shared, one equality      z3      3      20 min    base case passed, step undecided, stopped
+2    logic shared, one equality          z3      2      600 s     base case passed, step undecided, stopped
+3    read mux, one equality              z3      1      15 min    base case passed, step undecided, stopped
+4    Shannon expansion, one equality     z3      1      5 min     base case passed, step undecided, stopped
+5    as 4, five parts in turn            yices   1      1-2 min   each part PASS, the tables (``branch``,
+                                                                  ``survivor``) slowest
+6    Shannon expansion, one assertion    z3      1      15 min    base case passed, step undecided, time-out
+     per register
+7    as 6                                yices   1      307 s     PASS (successful proof by k-induction)
+8    ``make trellis-gate-proof``         yices   1      317 s     PASS, PROVED
+===  ==================================  ======  =====  ========  ===========================================
 
-The first run was ``TRELLIS_PROOF_DEPTH=3 make trellis-gate-proof`` on an
-earlier state of the pairing script that did not share the logic. The second
-was ``TRELLIS_PROOF_TIMEOUT=600 make trellis-gate-proof`` on the committed
-script.
+A single comparison of all 3,539 held bits stalled both solvers, although
+each register's next value comes from the same cells in both copies. The
+pairing script now asserts one register at a time. Yices then closes the
+step, and z3 still does not.
 
-The script ends with::
+Run 8 ends with::
 
-    trellis gate proof (survivor): FAILED: sby ran out of its 600 s after 600 s, undecided
+    engine_0.induction: ##   0:05:00  Temporal induction successful.
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+    trellis gate proof (survivor): PROVED: original and mutant give the same outputs in every cycle from reset (sby PASS, 317 s)
 
-The survivor is therefore not proved equivalent. The induction step still
-has to show that the two copies' candidate sums agree whenever the loop stage
-holds a token, and those sums are formed from the free decision registers
-through the 12-bit add-compare-select logic, which z3 did not settle in the
-time given. Holding the decision registers equal by substitution while the
-loop stage is full would remove that logic from the query. This was not
-tried.
+Yices is used only because the model has no sum of 64 bits or more (the
+widest is 32 bits), and the script refuses it otherwise. You can run the same
+proof on z3 with ``TRELLIS_PROOF_SOLVER=z3``, but it did not finish in
+15 minutes.
+
+The PDR engine (``abc pdr``) was tried on the model of run 3 and did not
+start: the AIGER export stops with ``ERROR: Design contains 'x' or 'z'
+bits``. It was not tried again.
 
 Bad input
 ---------
 
 ``make trellis-gate-proof-killed`` runs the same script on a copy with
-``token_step[TABLE_STAGE] == 8'd0`` held at 0 in the same enable, so forward
-step 0 no longer loads the cleared decisions. The target passes only if the
-script reports a counterexample.
+``count + 9'd1 >= TAP_FIRST`` held at 0 in the request for ``tap_rd``, so no
+tap word is ever read. The target passes only if the script reports a
+counterexample. The first mismatch comes two cycles after the reset, so this
+mode runs at depth 3, which the base case covers. On ``smtbmc z3`` the run
+gave::
 
-It was run as ``TRELLIS_PROOF_DEPTH=16 TRELLIS_PROOF_TIMEOUT=720 make
-trellis-gate-proof-killed``, on a target that still accepted any failure of
-the script. The copy was made and the miter prepared, but the base case took
-more than 3 minutes for step 4 alone, and the first mismatch is expected near
-step 13 (forward step 0 reaches the loop stage 12 cycles after
-``burst_start``). No counterexample was produced within the limit, so the
-check has not yet been seen to fail on a bad input.
+    engine_0.basecase: ##   0:00:35  Assert failed in trellis_decision_gate: tb/formal/trellis_decision_gate.sv:127.5-127.55 (_witness_.assert_53394)
+    summary:   failed assertion trellis_decision_gate._witness_.assert_53394 at tb/formal/trellis_decision_gate.sv:127.5-127.55 step 2
+    trellis gate proof (killed): FAILED: counterexample after 57 s, trace build/formal/trellis_decision_gate/killed/proof/engine_0/trace.vcd
+    trellis gate proof (killed): the changed mutant gives a counterexample, as it must
+
+With the default solver, ``smtbmc yices``, the target also passes, with the
+same failed assertion at step 2 and ``FAILED: counterexample after 96 s``.
+
+Line 127 of the miter compares ``tap_rd``. The earlier demonstration mutant,
+``token_step[TABLE_STAGE] == 8'd0`` held at 0 in the decision gate enable,
+first differs near step 13 and gave no counterexample within 720 s at depth
+16. It is too deep for the base case on this model and is no longer used.
 
 Not checked
 -----------
 
-The bad-input demonstration gave no counterexample. ``STATES=8`` was not
-run, and scan mode was not covered.
+The proof rests on one solver. Z3 did not confirm it, and PDR did not run.
+``STATES=8`` was not run, and scan mode was not covered.

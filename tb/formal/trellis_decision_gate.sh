@@ -7,6 +7,7 @@ mode=${1:-survivor}
 work=${TRELLIS_PROOF_DIR:-build/formal/trellis_decision_gate}/$mode
 timeout_seconds=${TRELLIS_PROOF_TIMEOUT:-1800}
 states=${TRELLIS_PROOF_STATES:-4}
+solver=${TRELLIS_PROOF_SOLVER:-yices}
 root=$(pwd)
 formal=$root/tb/formal
 
@@ -36,7 +37,7 @@ case $mode in
   *) fail "unknown mode $mode, use survivor or killed" ;;
 esac
 
-for tool in sed yosys sby yosys-smtbmc z3 python3 timeout; do
+for tool in sed yosys sby yosys-smtbmc $solver python3 timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 
@@ -97,13 +98,23 @@ python3 "$formal/trellis_decision_gate_pair.py" "$work/miter.json" "$work/paired
   "decision_delay\[0\]=token_valid[11]" \
   "decision_delay\[1\]=fwd_wr[0]" || fail "the flops of both copies do not pair"
 
+# Refuse Yices on a sum of 64 bits or more, where the installed version can
+# pass a false property
+widest=$(python3 -c "
+import json, sys
+cells = json.load(open(sys.argv[1]))['modules']['trellis_decision_gate']['cells'].values()
+print(max(int(c['parameters']['Y_WIDTH'], 2) for c in cells if c['type'] in ('\$add', '\$sub', '\$neg', '\$macc', '\$alu')))
+" "$work/paired.json") || fail "the widest sum could not be read"
+say "widest sum $widest bits"
+[ "$solver" = yices ] && [ "$widest" -ge 64 ] && fail "a sum of $widest bits needs z3, set TRELLIS_PROOF_SOLVER=z3"
+
 cat > "$work/proof.sby" <<EOF
 [options]
 mode prove
 depth $depth
 
 [engines]
-smtbmc z3
+smtbmc $solver
 
 [script]
 read_json paired.json
@@ -113,8 +124,8 @@ prep -top trellis_decision_gate
 paired.json
 EOF
 
-# Prove by k-induction on smtbmc with z3
-say "running sby, smtbmc z3, k-induction depth $depth, limit $timeout_seconds s"
+# Prove by k-induction on smtbmc
+say "running sby, smtbmc $solver, k-induction depth $depth, limit $timeout_seconds s"
 start=$(date +%s)
 (cd "$work" && timeout "$timeout_seconds" sby -f proof.sby > sby.log 2>&1)
 status=$?
