@@ -84,6 +84,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 72   trial terms [27]        0.60     tree [27]                         -1.72 [3]  -797.0 [3]   -0.04 [3]  \-        \-   \-           Loop timing at placement
 73   trial copies [28]       0.60     tree [28]                         -1.40 [3]  -883.4 [3]    0.00 [3]  \-        \-   \-           Loop timing at placement
 75   frozen (58a4a7a) [8]    0.60     placement, repair probe [29]      -0.80      -120.1       \-         \-        \-   \-           Table stage and known symbols
+76   frozen (58a4a7a) [8]    0.60     placement, repair probe [30]      -0.80      -154.8       \-         \-        \-   \-           Table stage and known symbols
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -173,8 +174,11 @@ and a kept copy of the pass direction for each candidate, built through the tree
 record gives the placement judged by ``make place-probe``; not adopted.
 
 [29] the RTL of release 1.6, placed on four threads and judged by ``make place-probe`` (unbounded setup
-repair, ideal clocks, placement parasitics); the release 1.6 build placed the same design on eight threads
-with identical probe lines.
+repair, ideal clocks, placement parasitics); a first start of the release 1.6 build, stopped for the room
+fix of run 76, placed the same design on eight threads with identical probe lines.
+
+[30] as run 75, with the late change's room cleared into bins of up to 55% in place of 45%; the
+placement of the release 1.6 build.
 
 Run 74 was a synthesis alone and has no row (runs/loop_timing.rst, Run G written again).
 

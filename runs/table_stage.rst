@@ -3,7 +3,7 @@ Table stage and known symbols (run 75)
 
 Release 1.5's sign-off run left two items outside the add-compare-select loop
 that the RTL could fix at their cause. Both changes went into the RTL frozen
-at commit 58a4a7a, and run 75 judged them at placement.
+at commit 58a4a7a, and runs 75 and 76 judged them at placement.
 
 A-priori sums ahead of the tables
 ---------------------------------
@@ -59,8 +59,9 @@ Both changes passed, on the RTL of commit 58a4a7a:
   moved hunk.
 
 Run 75 synthesized and placed that RTL (``make place-probe`` on four threads).
-The release 1.6 build placed the same RTL on eight threads, and its probe
-printed the same lines, so the placement does not depend on the thread count.
+A first start of the release 1.6 build, stopped for the room fix below,
+placed the same RTL on eight threads, and its probe printed the same lines,
+so the placement does not depend on the thread count.
 Sign-off's rtl check on run 75's placed netlist (``signoff run --only rtl``
 with the placed database as ``files.odb``) decided every point::
 
@@ -70,29 +71,45 @@ with the placed database as ``files.odb``) decided every point::
 Placement
 ---------
 
+Run 75 is the flow as it stood. Its placement failed the CI floorplan check,
+since the room for the late change was not cleared::
+
+   Floorplan check: 467 late-change cells, worst local density 64.9% in 40.0 um bin 30 15
+   Floorplan check: FAIL local density around the late-change cells is over 60%
+
+On this RTL the a-priori read registers are placed inside the engine array,
+whose bins are near 60%. ``flow/scripts/eco_room.tcl`` moves other cells out
+of the bins around the kept cells into bins within six bins that stay at or
+below a receiving limit, which was 45%. No bin near the array met it, so the
+room stayed at up to 69.1% before legalization. Run 76 raised the receiving
+limit to 55%, which is still below the plan's 60%, with the same search
+distance. It moved 327 cells in place of 302, and the room came to 55.2%
+after legalization, where the check passes. Run 76 is the placement of the
+release 1.6 build.
+
 ``make place-probe`` reads the legalized placement at the slow corner with
 ideal clocks, runs unbounded setup repair and reports the worst slack of each
 start class. The table stage (``info_apriori``) no longer fails, and the loop
 lost nothing.
 
-============================================  =====================  ================
-figure                                        release 1.5's build    run 75
-============================================  =====================  ================
-logic cells from synthesis, with buffers      130,743                128,468
-placed WNS                                    -2.983 ns              -6.200 ns
-placed failing endpoints                      685                    947
-WNS after repair                              -1.027 ns              -0.799 ns
-TNS after repair                              -233.9 ns              -120.1 ns
-failing endpoints after repair                592                    392
-``previous_rotate``, after repair             -1.027 ns              -0.777 ns
-``previous_survivor``, after repair           -1.017 ns              -0.799 ns
-``info_apriori`` (table stage), after repair  -0.065 ns              met
-``window_values``, after repair               met                    -0.719 ns
-``cross_term``, after repair                  met                    -0.577 ns
-``cross_valid``, after repair                 -0.239 ns              -0.323 ns
-============================================  =====================  ================
+============================================  =====================  ================  ================
+figure                                        release 1.5's build    run 75            run 76
+============================================  =====================  ================  ================
+logic cells from synthesis, with buffers      130,743                128,468           128,468
+placed WNS                                    -2.983 ns              -6.200 ns         -7.323 ns
+placed failing endpoints                      685                    947               998
+WNS after repair                              -1.027 ns              -0.799 ns         -0.799 ns
+TNS after repair                              -233.9 ns              -120.1 ns         -154.8 ns
+failing endpoints after repair                592                    392               569
+``previous_rotate``, after repair             -1.027 ns              -0.777 ns         -0.777 ns
+``previous_survivor``, after repair           -1.017 ns              -0.799 ns         -0.799 ns
+``info_apriori`` (table stage), after repair  -0.065 ns              met               met
+``window_values``, after repair               met                    -0.719 ns         -0.442 ns
+``cross_term``, after repair                  met                    -0.577 ns         -0.577 ns
+``cross_valid``, after repair                 -0.239 ns              -0.323 ns         -0.354 ns
+============================================  =====================  ================  ================
 
-The loop's 0.23 ns lies inside what different placements of the same loop
+The table stage is met in both runs. The loop's 0.23 ns lies inside what different placements of the same loop
 gave before (runs 70 to 73), so it is not counted as a gain of the change.
 
 Two start classes outside the loop are new. Before repair their worst paths
@@ -101,5 +118,5 @@ registers (-1.27 ns) and from ``cross_valid`` into the correlator's
 ``product`` registers (-6.20 ns). Both paths have single-drive gates driving
 up to 0.09 pF of wire, about 1 ns a stage, so the placement spread these
 units, and the cause is not their logic. After repair they stay at -0.72 and
--0.32 ns at placement. Whether the flow's repair after the tree meets them is
+-0.32 ns in run 75, and at -0.44 and -0.35 ns in run 76. Whether the flow's repair after the tree meets them is
 read from the release 1.6 build (runs/release.rst).
