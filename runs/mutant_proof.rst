@@ -161,8 +161,21 @@ Line 127 of the miter compares ``tap_rd``. The earlier demonstration mutant,
 first differs near step 13 and gave no counterexample within 720 s at depth
 16. It is too deep for the base case on this model and is no longer used.
 
+The refusal of Yices on a wide sum was seen to fail once: its lines of the
+script, run on a copy of the paired model in which one ``$add`` cell was
+widened to 64 bits, stopped with::
+
+    guard: widest sum 64 bits
+    FAILED: a sum of 64 bits needs z3, set TRELLIS_PROOF_SOLVER=z3
+
+On the unchanged model the same lines read 32 bits and passed.
+
 Not checked
 -----------
 
 The proof rests on one solver. Z3 did not confirm it, and PDR did not run.
-``STATES=8`` was not run, and scan mode was not covered.
+``STATES=8`` was not run, and scan mode was not covered. The Shannon expansion of the
+mutant's reads is built by ``trellis_decision_gate_pair.py``, which checks
+that every bit is paired and that no cell reads two free groups, but the
+rewiring itself is not checked by a solver. Both copies start from the same
+unknown state, and the proof was not tried without that assumption.
