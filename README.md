@@ -148,6 +148,11 @@ against the first verified RTL over every bench run), `make cases` (the
 model's test cases), `make synth floorplan place cts route final` (the flow),
 `make place-probe` (the placed design's timing before and after setup repair
 over every endpoint, by which changes to the loop are judged),
+`make mutant-proof-loader` and `make trellis-gate-proof` (the proofs that the
+two mutants which survive the bench change no output, runs/mutant_proof_loader.rst
+and runs/mutant_proof.rst), with `make mutant-proof-loader-demo` and
+`make trellis-gate-proof-killed` (the same proofs on a changed copy, which must
+give a counterexample),
 `make closure` (the closure ECO on the routed layout in two passes, which
 gives the first revision's final layout), `make check-clocks check-scan check-idle-power
 check-four-state` (the project's own checks on a database), `make eco-tree
@@ -167,7 +172,7 @@ go to build/, which you can make a link to a cache folder.
 | doc/ | specification, interface, design review table, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model and the case generator |
-| tb/ | top-level testbench, engine unit bench, lockstep harness and reference |
+| tb/ | top-level testbench, engine unit bench, lockstep harness and reference, scan bench, mutant proofs |
 | tests/cases/ | generated test cases (model/make_cases.py) |
 | flow/ | constraints by mode, flow settings and hook scripts |
 | signoff/ | sign-off configuration, locked limits, open items |
