@@ -96,8 +96,8 @@ interface: it takes ``fwd_wdata`` only while ``fwd_wr`` is high, so
 Results
 -------
 
-The survivor is PROVED equivalent to the original on ``smtbmc yices`` at
-depth 1, under the assumptions above. Every run is ``mode prove``
+The survivor is PROVED equivalent to the original on ``smtbmc yices`` and on
+``smtbmc z3`` at depth 1, under the assumptions above. Every run is ``mode prove``
 (k-induction). Runs 1 and 2 are on an earlier RTL state and pairing. Run 5
 checks the parts of the equality one at a time, with the rest assumed, to
 find where the time goes, and proves nothing on its own.
@@ -115,12 +115,15 @@ run  model                               solver  depth  run time  result
      per register
 7    as 6                                yices   1      307 s     PASS (successful proof by k-induction)
 8    ``make trellis-gate-proof``         yices   1      317 s     PASS, PROVED
+9    ``make trellis-gate-proof`` with    z3      1      1538 s    PASS, PROVED
+     ``TRELLIS_PROOF_SOLVER=z3``,
+     limit 5400 s
 ===  ==================================  ======  =====  ========  ===========================================
 
 A single comparison of all 3,539 held bits stalled both solvers, although
 each register's next value comes from the same cells in both copies. The
 pairing script now asserts one register at a time. Yices then closes the
-step, and z3 still does not.
+step in about 5 minutes, and z3 in about 26 (run 9).
 
 Run 8 ends with::
 
@@ -129,10 +132,15 @@ Run 8 ends with::
     DONE (PASS, rc=0)
     trellis gate proof (survivor): PROVED: original and mutant give the same outputs in every cycle from reset (sby PASS, 317 s)
 
-Yices is used only because the model has no sum of 64 bits or more (the
-widest is 32 bits), and the script refuses it otherwise. You can run the same
-proof on z3 with ``TRELLIS_PROOF_SOLVER=z3``, but it did not finish in
-15 minutes.
+Yices is the default only because the model has no sum of 64 bits or more
+(the widest is 32 bits), and the script refuses it otherwise. Run 9 repeated
+the proof on z3 with ``TRELLIS_PROOF_SOLVER=z3`` and a limit of 5,400 s, and
+z3 proved it as well::
+
+    summary: engine_0 (smtbmc z3) returned pass for basecase
+    summary: engine_0 (smtbmc z3) returned pass for induction
+    summary: successful proof by k-induction.
+    trellis gate proof (survivor): PROVED: original and mutant give the same outputs in every cycle from reset (sby PASS, 1538 s)
 
 The PDR engine (``abc pdr``) was tried on the model of run 3 and did not
 start: the AIGER export stops with ``ERROR: Design contains 'x' or 'z'
@@ -173,7 +181,7 @@ On the unchanged model the same lines read 32 bits and passed.
 Not checked
 -----------
 
-The proof rests on one solver. Z3 did not confirm it, and PDR did not run.
+Both solvers proved it at depth 1, and PDR did not run.
 ``STATES=8`` was not run, and scan mode was not covered. The Shannon expansion of the
 mutant's reads is built by ``trellis_decision_gate_pair.py``, which checks
 that every bit is paired and that no cell reads two free groups, but the
