@@ -101,6 +101,22 @@ fast       1.02 to 1.35 ns    1.16 ns
 
 The Liberty views of the block carry these latencies.
 
+The block does not meet its core clock at the slow corner (1.08 V, 125 °C)
+in either revision. The table gives the period at which the worst path of
+release 1.5's sign-off report would just meet, the core clock's period plus
+the magnitude of the worst setup slack. These periods are derived from that
+report and were not signed off. A run at the longer period would move the
+hold, slew and clock checks as well, and none of them was run there.
+
+==========  ==========================  ==========================  ==================
+revision    worst setup slack, ``clk``  period at which it meets    frequency
+==========  ==========================  ==========================  ==================
+first       -1.463 ns                   10.010 ns                   99.9 MHz
+second      -1.523 ns                   10.070 ns                   99.3 MHz
+==========  ==========================  ==========================  ==================
+
+At the typical and fast corners setup is met in both revisions.
+
 ``rst_n`` alone clears the core and loses a radio block in progress. The
 sample source and the decoder must be reset with the receive chain, so that
 they restart their streams at a radio-block boundary after ``rst_n``. A

@@ -12,7 +12,9 @@ iteration, under CTRL bit 11) as a script on the first revision's routed
 layout. Release 1.5 holds both revisions. The block is not signed off:
 setup at the slow corner is the only open item of either revision's sign-off
 run, and it is missed mostly in the add-compare-select loop. The tables below
-say what is met.
+say what is met. The RTL has since been frozen again for release 1.6
+(commit 58a4a7a), whose build stopped in the closure before any sign-off run
+(runs/release.rst), so release 1.5 is still the current release.
 
 ![Routed block](runs/layout.png)
 
@@ -25,10 +27,11 @@ drawn, signal wiring is hidden.*
 
 ## Targets and results
 
-The RTL is frozen at commit 121e604, with the outline that the specification
-derives from it (RTL freeze). The block is flat, so the sign-off timing is the
-flat timing of the block. The figures of both revisions are from the build of
-commit 77a0e4b, release 1.5 (runs/release.rst): `make signoff` in a fresh
+The RTL is frozen at commit 58a4a7a for release 1.6, with the outline that
+the specification derived at the first freeze (commit 121e604, RTL freeze).
+The block is flat, so the sign-off timing is the flat timing of the block. The
+figures of both revisions are from the build of commit 77a0e4b, release 1.5,
+whose RTL is that of commit 121e604 (runs/release.rst): `make signoff` in a fresh
 clone with an empty build folder, which built the first revision from
 synthesis to GDS, ran the closure ECO in two passes on it, laid out the
 second revision on that layout, and built the views and ran both sign-off
@@ -215,40 +218,52 @@ path into the branch tables and added 31 to 36% of cell area, so it was not
 adopted. Copies of the pass direction for each candidate, with the
 known-symbol masks registered a step ahead, left the loop where it was
 (run 73). One branch-metric register misses by up to
-0.06 ns in both revisions. The room around the late change's new cells is at 83.7%
+0.06 ns in both revisions. The RTL of commit 58a4a7a registers the a-priori
+sums a stage ahead of the branch tables, which leaves that stage met at
+placement and the loop at -0.80 ns there after repair, against -1.03 ns for
+release 1.5 (runs 75 and 76, runs/table_stage.rst). Its release build
+stopped in the closure's incremental global routing (GRT-0267), so neither
+gain has been measured by sign-off (runs/release.rst). The room around the late change's new cells is at 83.7%
 in the worst 40 um bin, above the plan's 60%, and the first revision's clock
 tree already fills the room that placement clears (runs/late_change_room.rst).
 The block is not signed off.
 
 Three sign-off checks pass with a note that limits what they show, in the
-release 1.5 build:
+release 1.5 build. Each has been answered in the RTL or by a check of its own
+since then, but no sign-off run of release 1.6 has read the answers yet:
 
 - `rtl`: 38 of 18,429 compare points rest on 64 random runs of 20,000
   cycles and are not proven. They are bits 1 and 0 of the known-symbol
   registers (`window_symbol`, `info_symbol`, `info_start`) and the hot bits
-  `forced_hot[1]` to `[3]` and `[5]` to `[7]`. Known symbols are tail and
-  training symbols, which are 0 or 4, so these bits are 0 once written.
-  Synthesis replaced them by constants, and since the registers have no
-  reset, an induction cannot exclude an unknown value before their first
-  write. This stays open as a proof.
-- `mutants`: two survivors. The decision gate's enable with
-  `!token_backward[LOOP_STAGE]` held at 1 (rtl/eq_trellis.sv) adds one
-  decision-clock edge after the last backward step of a burst. It loads the
-  cleared word, which forward step 0 of the next burst loads again, and no
-  output reads the decision registers in between, so by this reading the
-  mutant cannot change an output. The loader's `tap_write` with `head_valid`
-  held at 1 (rtl/eq_loader.sv) requests a tap write while no beat waits and
-  the beat count is below 8. It writes the word half of the last accepted
-  beat again with the same data, or the high half of the previous burst's
-  parameter word, whose bits feed no field, or after reset a word that every
-  burst's load writes before the engine reads it. Neither reading is a
-  formal proof, and no test can catch these mutants at the outputs.
+  `forced_hot[1]` to `[3]` and `[5]` to `[7]`, which only ever held 0, since
+  every known symbol is 0 or 4. The RTL of commit 58a4a7a holds a known
+  symbol as its bit 2 alone, and sign-off's rtl check on the placed netlist
+  of that RTL (run 75, runs/table_stage.rst) proved every point: 5,227 of
+  5,227 registers, with no point left on random simulation.
+- `mutants`: two survivors, both now proved to change no output by the
+  project's own proofs. The loader's `tap_write` with `head_valid` held at 1
+  (rtl/eq_loader.sv) is proved by `make mutant-proof-loader` (smtbmc z3,
+  k-induction, 13 s) to give the same loader outputs and the same tap fields
+  in every half that the current load has written. That the engine reads no
+  other half is argued from the RTL and not proved
+  (runs/mutant_proof_loader.rst). The decision gate's enable with
+  `!token_backward[LOOP_STAGE]` held at 1 (rtl/eq_trellis.sv) is proved by
+  `make trellis-gate-proof` to give the same outputs in every cycle from
+  reset, with the decisions compared where the forward memory takes them, on
+  smtbmc yices (306 s) and on smtbmc z3 (1,538 s), both k-induction at
+  depth 1 (runs/mutant_proof.rst). Both proofs assume that the two copies
+  power up in the same unknown state, and each was seen to give a
+  counterexample on a changed copy. sign-off still draws both mutants and
+  counts them as survivors, within its bars.
 - `crossings`: the shift-mode entry for `rst_n` and `presetn` (the tester
   drives every reset from its port while test mode bypasses the
   synchronizers) is listed with its reason and not verified, since the check
-  does not search the shift mode. The scan shift simulation holds both
-  resets inactive, so the bypass is not exercised by any test. This stays
-  open.
+  does not search the shift mode. `make check-scan` now drives each reset
+  from its port in shift mode, alone and together, and reads every chain
+  against the reset values before it shifts the pattern. On release 1.5's
+  netlists of both revisions it passed, and a copy with one reset pin tied
+  high failed at that flop (runs/scan_reset.rst). Recovery and removal at
+  shift speed and a reset with the clocks running are not checked.
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
