@@ -85,6 +85,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 73   trial copies [28]       0.60     tree [28]                         -1.40 [3]  -883.4 [3]    0.00 [3]  \-        \-   \-           Loop timing at placement
 75   frozen (58a4a7a) [8]    0.60     placement, repair probe [29]      -0.80      -120.1       \-         \-        \-   \-           Table stage and known symbols
 76   frozen (58a4a7a) [8]    0.60     placement, repair probe [30]      -0.80      -154.8       \-         \-        \-   \-           Table stage and known symbols
+77   frozen (58a4a7a) [8]    0.60     closure pass 1, stopped [31]      -1.16      \-           0.11       \-        0    \-           Release builds
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -179,6 +180,10 @@ fix of run 76, placed the same design on eight threads with identical probe line
 
 [30] as run 75, with the late change's room cleared into bins of up to 55% in place of 45%; the
 placement of the release 1.6 build.
+
+[31] the release 1.6 build of commit b0903aa, whose base layout routed with no violation and whose
+closure stopped in its first pass (GRT-0267); setup and hold are the stage's own on the extracted
+parasitics of the base, after repair and before the incremental routing (runs/release.rst).
 
 Run 74 was a synthesis alone and has no row (runs/loop_timing.rst, Run G written again).
 

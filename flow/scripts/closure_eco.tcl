@@ -606,7 +606,16 @@ dict for {name net} $touched {
 progress "[dict size $touched] nets touched, $rerouted wires removed"
 
 # Route the touched nets
-global_route -end_incremental -allow_congestion -verbose
+# The global router joins the routes of two nets that a buffer removal merges. On the release 1.6 layout
+# one such net came out in pieces and stopped the incremental routing (GRT-0267 on _111292_), so the
+# routing then starts again over every net. The detailed router keeps the wires that were not removed.
+if {[catch {global_route -end_incremental -allow_congestion -verbose} message]} {
+  if {$message ne "GRT-0267"} {
+    error $message
+  }
+  progress "incremental global routing stopped on a net in pieces (GRT-0267), routing every net again"
+  global_route -allow_congestion -verbose
+}
 progress "incremental global routing ended"
 
 # Route again every net that global routing left without guides
