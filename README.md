@@ -253,7 +253,7 @@ since then, but no sign-off run of release 1.6 has read the answers yet:
   smtbmc yices (306 s) and on smtbmc z3 (1,538 s), both k-induction at
   depth 1 (runs/mutant_proof.rst). Both proofs assume that the two copies
   power up in the same unknown state, and each was seen to give a
-  counterexample on a changed copy. sign-off still draws both mutants and
+  counterexample on a changed copy. Sign-off still draws both mutants and
   counts them as survivors, within its bars.
 - `crossings`: the shift-mode entry for `rst_n` and `presetn` (the tester
   drives every reset from its port while test mode bypasses the
