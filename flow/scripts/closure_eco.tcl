@@ -273,7 +273,7 @@ proc chain_buffer {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { return 0 }
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} { return 0 }
   }
   return 1
 }
@@ -329,9 +329,39 @@ proc remove_buffer_chains {} {
     lappend removed {*}$delays
   }
 
-  # remove_buffers strips every buffer when given no name
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
+  # Move each removed buffer's loads to its input net, then delete the buffer and its output net
+  # remove_buffers merges the two nets, and the global router then joins their routes. On the release 1.6
+  # layout that join dropped the route of one output net whose pin shape reaches into four routing cells,
+  # and the incremental routing stopped with GRT-0267 on _111292_. Moved pins make the input net a touched
+  # net, which the router routes again as a whole.
+  set joined {}
+  foreach name $removed {
+    set inst [$::block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    dict unset joined [$output getName]
+    odb::dbNet_destroy $output
+    dict set joined [$input getName] 1
+  }
+
+  # Estimate the joined nets on the placement, as the repairs do for the nets that they change
+  foreach name [dict keys $joined] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "Closure ECO: joined net $name not found"
+    }
+    est::estimate_parasitic_net $net
   }
   progress "[llength $removed] buffers of $chains chains on failing paths removed, $held chains held for hold,\
     setup [worst_slack max slow] ns"
@@ -606,16 +636,7 @@ dict for {name net} $touched {
 progress "[dict size $touched] nets touched, $rerouted wires removed"
 
 # Route the touched nets
-# The global router joins the routes of two nets that a buffer removal merges. On the release 1.6 layout
-# one such net came out in pieces and stopped the incremental routing (GRT-0267 on _111292_), so the
-# routing then starts again over every net. The detailed router keeps the wires that were not removed.
-if {[catch {global_route -end_incremental -allow_congestion -verbose} message]} {
-  if {$message ne "GRT-0267"} {
-    error $message
-  }
-  progress "incremental global routing stopped on a net in pieces (GRT-0267), routing every net again"
-  global_route -allow_congestion -verbose
-}
+global_route -end_incremental -allow_congestion -verbose
 progress "incremental global routing ended"
 
 # Route again every net that global routing left without guides
@@ -659,15 +680,21 @@ progress "[llength $unguided] nets without guides routed again"
 
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt]
+proc routing_violations {} {
+  set channel [open $::env(REPORTS_DIR)/6_0_closure_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
 detailed_route {*}$route_args
-progress "detailed routing done"
+progress "detailed routing done, [routing_violations] violations left"
 
 # Repair antennas on the new wiring, then route again
 for {set round 1} {$round <= $::env(CLOSURE_ANTENNA_ROUNDS)} {incr round} {
   if {[check_antennas] == 0} break
   if {![repair_antennas -ratio_margin $::env(CLOSURE_ANTENNA_MARGIN)]} break
   detailed_route {*}$route_args
-  progress "antenna round $round routed"
+  progress "antenna round $round routed, [routing_violations] violations left"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_closure_antennas.log
 
