@@ -86,6 +86,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 75   frozen (58a4a7a) [8]    0.60     placement, repair probe [29]      -0.80      -120.1       \-         \-        \-   \-           Table stage and known symbols
 76   frozen (58a4a7a) [8]    0.60     placement, repair probe [30]      -0.80      -154.8       \-         \-        \-   \-           Table stage and known symbols
 77   frozen (58a4a7a) [8]    0.60     closure pass 1, stopped [31]      -1.16      \-           0.11       \-        0    \-           Release builds
+78   frozen (58a4a7a) [8]    0.60     closure pass 1 [32]               -1.16      \-           0.11       \-        0    \-           Release builds
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -184,6 +185,10 @@ placement of the release 1.6 build.
 [31] the release 1.6 build of commit b0903aa, whose base layout routed with no violation and whose
 closure stopped in its first pass (GRT-0267); setup and hold are the stage's own on the extracted
 parasitics of the base, after repair and before the incremental routing (runs/release.rst).
+
+[32] the closure's first pass of commit 86190c8, which takes chain buffers out by moving their loads, on
+the base layout of run 77, on six threads; setup and hold as in [31], and DRC that of the closure's
+detailed routing after its antenna round (runs/release.rst, Closure on the release 1.6 layout).
 
 Run 74 was a synthesis alone and has no row (runs/loop_timing.rst, Run G written again).
 
