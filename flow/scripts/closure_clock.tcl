@@ -8,6 +8,10 @@
 # chain, its middle first and its last one after them, until it is not. The first buffer stays, so that the
 # leaf driver keeps its load. No sink behind the chain may come earlier than the register mean less
 # CLOSURE_CLOCK_EARLY. Chains of two count too: on the release build the latest register sat behind one.
+# A chain that ends on a single clock gate pin may lose its first buffer as well, and so may a single
+# buffer there, since the gate's clock pin adds only about 2 fF to the leaf net. On the build of
+# commit 86190c8 the 18 registers behind the canceller's word gate in tap cell x3y1, which sits behind
+# the unit gate with one balance buffer in front of each, came 0.68 ns after the earliest SRAM pin.
 proc pin_arrival {iterm} {
   set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
   return [expr {[string is double -strict $arrival] ? $arrival : ""}]
@@ -72,14 +76,19 @@ foreach inst $chain_heads {
     if {$load eq "" || ![is_balance [$load getInst]]} break
     lappend chain [$load getInst]
   }
-  if {[llength $chain] < 2} continue
+  set end_load [single_load [[[lindex $chain end] findITerm X] getNet]]
+  set gate_end [expr {$end_load ne "" && [[[$end_load getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+  if {[llength $chain] < 2 && !$gate_end} continue
+  set candidates [lrange $chain 1 end]
+  if {$gate_end} { lappend candidates [lindex $chain 0] }
+  set head_name [$inst getName]
   set arrivals [dict keys [sink_arrivals [[[lindex $chain end] findITerm X] getNet]]]
   if {![llength $arrivals]} continue
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set removed {}
   set saved 0.0
-  foreach middle [lrange $chain 1 end] {
+  foreach middle $candidates {
     if {$latest - $saved <= $late_limit} break
     set delay [expr {[pin_arrival [$middle findITerm X]] - [pin_arrival [$middle findITerm A]]}]
     if {$earliest - $saved - $delay < $early_limit} break
@@ -101,7 +110,7 @@ foreach inst $chain_heads {
   incr chains_trimmed
   incr balance_removed [llength $removed]
   puts [format "Closure ECO: chain of %d from %s shortened by %d buffers, %.3f ns, its sinks from %.3f to %.3f ns before" \
-    [llength $chain] [$inst getName] [llength $removed] $saved $earliest $latest]
+    [llength $chain] $head_name [llength $removed] $saved $earliest $latest]
 }
 progress "$chains_trimmed balance chains shortened by $balance_removed buffers"
 
