@@ -9,16 +9,19 @@ h5), and trades 6-bit soft values with the channel decoder for up to six
 iterations. It is delivered in two revisions: the first, and a second that
 adds the late change (a-priori values weighted by 3/4 from the second
 iteration, under CTRL bit 11) as a script on the first revision's routed
-layout. Release 1.5 holds both revisions. The block is not signed off:
-setup at the slow corner is the only open item of either revision's sign-off
-run, and it is missed mostly in the add-compare-select loop. The tables below
-say what is met. The RTL has since been frozen again for release 1.6
-(commit 58a4a7a), whose build stopped in the closure before any sign-off run
-(runs/release.rst), so release 1.5 is still the current release.
+layout. The block is not signed off: setup at the slow corner is the only
+open item of either revision's sign-off run, and it is missed mostly in the
+add-compare-select loop. Release 1.5 (commit 77a0e4b) is the current release.
+The release 1.6 build (commit 86190c8, with the RTL frozen again at commit
+58a4a7a) ran both revisions through sign-off and misses setup by 0.19 ns less,
+but its clock skew is 0.68 ns at the slow corner, above the 0.6 ns that
+release 1.5 met. Release 1.6 is therefore not adopted until a build with the
+closure's clock fix of commit d91b65e has passed that check (runs/release.rst).
+The tables below say what is met in each.
 
 ![Routed block](runs/layout.png)
 
-*Final layout of the first revision from the build of commit 77a0e4b (runs/release.rst),
+*Final layout of the first revision from the release 1.6 build of commit 86190c8 (runs/release.rst),
 drawn by `make pictures`:
 sample memories in the west column, forward-metric memories on the north
 edge, a-priori and extrinsic pairs in the east corners, the trellis engine in
@@ -27,46 +30,49 @@ drawn, signal wiring is hidden.*
 
 ## Targets and results
 
-The RTL is frozen at commit 58a4a7a for release 1.6, with the outline that
-the specification derived at the first freeze (commit 121e604, RTL freeze).
-The block is flat, so the sign-off timing is the flat timing of the block. The
-figures of both revisions are from the build of commit 77a0e4b, release 1.5,
-whose RTL is that of commit 121e604 (runs/release.rst): `make signoff` in a fresh
-clone with an empty build folder, which built the first revision from
-synthesis to GDS, ran the closure ECO in two passes on it, laid out the
-second revision on that layout, and built the views and ran both sign-off
-runs and every own check at that one commit, in one invocation.
+The RTL of release 1.5 is that of commit 121e604, and the RTL of release 1.6
+is frozen at commit 58a4a7a, both with the outline that the specification
+derived at the first freeze (commit 121e604, RTL freeze). The block is flat,
+so the sign-off timing is the flat timing of the block. Each release's figures
+come from one `make signoff` in a fresh clone with an empty build folder,
+which built the first revision from synthesis to GDS, ran the closure ECO in
+two passes on it, laid out the second revision on that layout, and built the
+views and ran both sign-off runs and every own check: the build of commit
+77a0e4b for release 1.5, and the build of commit 86190c8 for release 1.6,
+which started at commit e803b05 and moved to commit 86190c8 before the
+closure (runs/release.rst).
 
 ### First revision
 
 Sign-off figures are from `signoff run signoff/aegirine_eq.toml -j 8 --record`
-in that build, whose main figures are in runs/signoff.csv. Its verdict was
-SIGNOFF OPEN, with 28 checks passed and setup open (its miss listed in
-signoff/pending). OPEN is not a pass, and the block is not signed off.
+in each build. Both verdicts were SIGNOFF OPEN, with 28 checks passed and
+setup open (its miss listed in signoff/pending). OPEN is not a pass, and the
+block is not signed off. runs/signoff.csv holds the main figures of the
+release 1.6 build.
 
-| target (specification) | limit | measured, build of 77a0e4b | check |
-|---|---|---|---|
-| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.46 ns in func, 243 endpoints (242 in the add-compare-select loop and its relative metrics, 1 outside at -0.05 ns); met in shift | signoff slack |
-| core clock, typical and fast corners | setup slack >= 0 | met | signoff slack |
-| hold, every corner and mode | >= 0 | met, 0.054 ns at the fast corner | signoff slack |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | signoff electrical |
-| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | signoff clocks |
-| throughput `burst_cycles` | <= 800 | 441 | signoff bench (workload) |
-| core clock insertion delay | <= 3.0 ns | 2.746 ns slow, 1.852 ns typical, 1.346 ns fast | make check-clocks, extracted parasitics |
-| core clock skew, all sinks | <= 0.6 ns | 0.507 ns slow, 0.399 ns typical, 0.322 ns fast | make check-clocks |
-| SRAM clock lead, slow corner | at most 0.3 ns early | 0.10 to 0.27 ns early | make check-clocks |
-| outline | 3:2 at 50% | 2472.48 x 1648.08 um, 50.4% at the floorplan | locked goal, floorplan check |
-| routing | no overflow, no violation | 0 overflow, 0 violations, no open | flow, signoff routing |
-| DRC, LVS | no violation | both pass (the kit's deck; density not checked, SRAM macros as black boxes) | signoff drc, lvs |
-| antennas | no violation | none | signoff antenna |
-| static IR drop | 2% a rail | 0.10% VDD, 0.13% VSS | signoff ir |
-| idle power | <= 15% of full load | 5.5% | make check-idle-power, extracted parasitics |
-| scan shift, nine chains | every chain shifts | pass | make check-scan |
-| no unknown control output after reset | none | pass (Icarus, flops without reset started at 0 and at 1) | make check-four-state |
-| bench, coverage, mutants, netlist bench | signoff bars | pass | signoff bench, coverage, mutants, gatesim |
-| equivalence, netlist against the RTL, crossings | signoff bars | pass | signoff equiv, rtl, crossings |
-| logic cells (requirements' estimate about 32,000; locked planned size 64,000) | 1.5 x 64,000 | passes (63,627 logic cells, 62,757 on run 18; runs/cell_count.rst gives why it is twice the estimate) | signoff size |
-| lockstep against the first verified RTL | no mismatch | 12 runs, no mismatch | make lockstep on e012426 (runs/lockstep.rst) |
+| target (specification) | limit | release 1.5, build of 77a0e4b | release 1.6 build, 86190c8 | check |
+|---|---|---|---|---|
+| core clock, slow corner | 8.547 ns, setup slack >= 0 | -1.46 ns in func, 243 endpoints (242 in the loop and its relative metrics, `branch[274]` at -0.05 ns); met in shift | -1.27 ns in func, 250 endpoints (244 in the loop and its relative metrics, 6 in the canceller and correlator at up to -0.19 ns); met in shift | signoff slack |
+| core clock, typical and fast corners | setup slack >= 0 | met | met | signoff slack |
+| hold, every corner and mode | >= 0 | met, 0.054 ns at the fast corner | met, 0.019 ns at the fast corner | signoff slack |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | met | signoff electrical |
+| clock slew, port registers near the clock mean | 150 ps; 0.5 ns | met | met | signoff clocks |
+| throughput `burst_cycles` | <= 800 | 441 | 441 | signoff bench (workload) |
+| core clock insertion delay | <= 3.0 ns | 2.746 ns slow, 1.852 ns typical, 1.346 ns fast | 2.913 ns slow, 1.962 ns typical, 1.435 ns fast | make check-clocks, extracted parasitics |
+| core clock skew, all sinks | <= 0.6 ns | 0.507 ns slow, 0.399 ns typical, 0.322 ns fast | **0.678 ns slow (fails)**, 0.508 ns typical, 0.407 ns fast | make check-clocks |
+| SRAM clock lead, slow corner | at most 0.3 ns early | 0.10 to 0.27 ns early | 0.01 to 0.25 ns early | make check-clocks |
+| outline | 3:2 at 50% | 2472.48 x 1648.08 um, 50.4% at the floorplan | the same | locked goal, floorplan check |
+| routing | no overflow, no violation | 0 overflow, 0 violations, no open | 0 overflow, 0 violations, no open | flow, signoff routing |
+| DRC, LVS | no violation | both pass (the kit's deck; density not checked, SRAM macros as black boxes) | both pass, with the same notes | signoff drc, lvs |
+| antennas | no violation | none | none | signoff antenna |
+| static IR drop | 2% a rail | 0.10% VDD, 0.13% VSS | 0.16% VDD, 0.18% VSS | signoff ir |
+| idle power | <= 15% of full load | 5.5% | 5.8% | make check-idle-power, extracted parasitics |
+| scan shift, nine chains | every chain shifts | pass | pass, with the shift-mode resets | make check-scan |
+| no unknown control output after reset | none | pass (Icarus, flops without reset started at 0 and at 1) | pass | make check-four-state |
+| bench, coverage, mutants, netlist bench | signoff bars | pass | pass | signoff bench, coverage, mutants, gatesim |
+| equivalence, netlist against the RTL, crossings | signoff bars | pass | pass, every rtl point proved | signoff equiv, rtl, crossings |
+| logic cells (requirements' estimate about 32,000; locked planned size 64,000) | 1.5 x 64,000 | passes (63,627 logic cells; runs/cell_count.rst gives why it is twice the estimate) | passes (62,473) | signoff size |
+| lockstep against the first verified RTL | no mismatch | 12 runs, no mismatch (e012426) | 12 runs, no mismatch (58a4a7a) | make lockstep (runs/lockstep.rst) |
 
 ### Second revision
 
@@ -74,28 +80,54 @@ The second revision is laid out by `make eco-layout` on the first revision's
 final layout, repaired on sign-off's extracted parasitics by `make
 eco-repair`, and signed off with `signoff run signoff/aegirine_eq_eco.toml
 --record` from the patched copy. The patch weights the three entering
-a-priori values after the lane select. The table gives the build of commit
-c7fae91 (release 1.4) and the build of commit 77a0e4b (release 1.5), whose
-verdict was SIGNOFF OPEN with 28 checks passed and setup open. Earlier
-releases are in runs/release.rst.
+a-priori values after the lane select, and applies to both frozen RTLs with
+no offset and no fuzz. Both verdicts were SIGNOFF OPEN with 28 checks passed
+and setup open. Earlier releases are in runs/release.rst.
 
-| target | limit | build of c7fae91 | build of 77a0e4b | check |
+| target | limit | release 1.5, build of 77a0e4b | release 1.6 build, 86190c8 | check |
 |---|---|---|---|---|
-| RTL: bench, mutants of the changed code | signoff bars | pass (12 runs; 16 of 16 items) | same RTL, pass | make eco-bench, eco-mutants (runs/late_change_repair.rst) |
-| RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | same RTL | make eco-lockstep |
-| existing cells moved | <= 400 | 22 | 31 | signoff goals |
-| macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | same | signoff frozen |
-| core clock, slow corner | setup slack >= 0 | -1.51 ns, 261 endpoints (the loop; 17 endpoints of the canceller's window behind the patch at up to -0.68 ns; 1 other at -0.07 ns) | -1.52 ns, 244 endpoints (the loop; none in the canceller's window; 1 other at -0.06 ns) | signoff slack |
-| hold, every corner and mode | >= 0 | met, 0.054 ns | met, 0.054 ns | signoff slack |
+| RTL: bench, mutants of the changed code | signoff bars | pass (12 runs; 16 of 16 items) | pass in the sign-off run (bench, coverage, mutants) | make eco-bench, eco-mutants (runs/late_change_repair.rst) |
+| RTL with the bit clear against the first verified RTL | no mismatch | 12 runs, no mismatch | 12 runs, no mismatch | make eco-lockstep |
+| existing cells moved | <= 400 | 31 | 24 | signoff goals |
+| macros, clock tree, pins, outline | unchanged | unchanged but for the new flops on existing leaves | the same | signoff frozen |
+| core clock, slow corner | setup slack >= 0 | -1.52 ns, 244 endpoints (the loop; none in the canceller's window; `branch[274]` at -0.06 ns) | -1.29 ns, 255 endpoints (the loop; 6 in the canceller's window at up to -0.33 ns; 5 other at up to -0.16 ns) | signoff slack |
+| hold, every corner and mode | >= 0 | met, 0.054 ns | met, 0.022 ns | signoff slack |
 | slew, capacitance and port buffers | Liberty and SDC limits | met | met | signoff electrical |
 | routing, antennas, DRC, LVS | no violation | pass | pass | signoff routing, antenna, drc, lvs |
 | equivalence with the resynthesized patched RTL | proved | pass | pass | signoff equiv |
-| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.10% VDD, 0.14% VSS | signoff ir |
-| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.513 ns, 2.753 ns, 0.273 ns, pass | 0.540 ns, 2.779 ns, 0.273 ns, pass | make check-clocks |
-| scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.4%, pass | pass, 5.4%, pass | make check-scan, check-idle-power, check-four-state |
+| static IR drop | 2% a rail | 0.10% VDD, 0.14% VSS | 0.16% VDD, 0.18% VSS | signoff ir |
+| clock skew, insertion, SRAM lead (own check) | 0.6 ns, 3.0 ns, 0.3 ns | 0.540 ns, 2.779 ns, 0.273 ns, pass | **0.680 ns (fails)**, 2.915 ns, 0.248 ns | make check-clocks |
+| scan shift, idle power, four-state (own checks) | as the first revision | pass, 5.4%, pass | pass, 5.8%, pass | make check-scan, check-idle-power, check-four-state |
 
 Every open item stands in signoff/pending with its figure. The records in
 runs/ give the tool's own lines for each figure.
+
+## Release 1.6 build
+
+The release 1.6 build is the state of commit 86190c8 and its build
+(runs/release.rst): the RTL frozen at commit 58a4a7a, which registers the
+a-priori sums a stage ahead of the branch tables and holds a known symbol as
+its bit 2 alone, and a closure that takes chain buffers out by moving their
+loads, so that the global router routes the joined nets again as touched nets
+(runs/release.rst, Closure on the release 1.6 layout). Its closure rerouted
+982 nets globally and left 0 violations after its detailed routing and its
+antenna round.
+
+| revision | sign-off verdict | listed misses |
+|---|---|---|
+| first | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.27 ns at the slow corner, 250 endpoints (the loop and its relative metrics, and six in the canceller and correlator); clock skew 0.678 ns at the slow corner (make check-clocks) |
+| second | SIGNOFF OPEN, 28 checks passed, setup open | setup -1.29 ns at the slow corner, 255 endpoints (the loop, six in the canceller's window, five others); clock skew 0.680 ns |
+
+`make signoff` exited with status 1 on this build, since the clock report of
+each revision failed. The skew comes from the 18 registers behind the
+canceller's word gate in tap cell x3y1, which sits behind the unit gate with a
+single balance buffer in front of each gate. The closure's chain trimming
+left those buffers, since it kept the first buffer of every chain. Commit
+d91b65e also trims a chain that ends on one clock gate pin. Its closure pass
+from the same base layout read 0.532 ns of skew and 2.802 ns of insertion on
+sign-off's extraction, against 0.757 and 3.028 ns without it (runs 78 and 79),
+but no build of that commit has passed through sign-off yet. The hand-off
+views of both revisions were built, and are build results, not committed.
 
 ## Release 1.5
 
@@ -186,84 +218,67 @@ go to build/, which you can make a link to a cache folder.
 
 Closed in the release 1.5 build for both revisions: every sign-off check but
 setup, and every own check (clock insertion, skew over all sinks and the SRAM
-lead, scan shift, idle power, the four-state check). The closure ECO (make
-closure) runs in two passes on sign-off's parasitics. The first removes
-single-load buffer chains on failing setup paths, repairs setup with the
-clock tree held and buffers the weak drivers of slow nets on the paths still
-failing, and both repair hold, slew, nets near the slew limit, bare ports and
-clock leaves. It shortens the balance chains in front of late clock
-sinks, and routes the clock trunk anew in its own session
-(runs/closure_trunk.rst, runs/closure_setup_repair.rst). The late change is
-delivered as a patch to a copy of the RTL and testbench
-(eco/late_change.patch, CTRL bit 11) with its model, cases, bench runs and
-lockstep run, and as scripts on the routed layout (make eco-layout, make
-eco-repair). In the second revision hold, slew, capacitance, moved cells,
-the frozen tree, routing, DRC, LVS, equivalence, IR drop and every own check
-pass (runs/release.rst).
+lead, scan shift, idle power, the four-state check). The release 1.6 build
+closes the same sign-off checks and every own check but the clock skew, and
+its rtl check proved every compare point. The closure ECO (make closure) runs
+in two passes on sign-off's parasitics. The first removes single-load buffer
+chains on failing setup paths, repairs setup with the clock tree held and
+buffers the weak drivers of slow nets on the paths still failing, and both
+repair hold, slew, nets near the slew limit, bare ports and clock leaves. It
+shortens the balance chains in front of late clock sinks, and routes the
+clock trunk anew in its own session (runs/closure_trunk.rst,
+runs/closure_setup_repair.rst). The late change is delivered as a patch to a
+copy of the RTL and testbench (eco/late_change.patch, CTRL bit 11) with its
+model, cases, bench runs and lockstep run, and as scripts on the routed
+layout (make eco-layout, make eco-repair). In the second revision hold,
+slew, capacitance, moved cells, the frozen tree, routing, DRC, LVS,
+equivalence and IR drop pass in both builds (runs/release.rst).
 
-Open, each in signoff/pending with its figure and cause: the add-compare-select
-loop misses the core clock by 1.46 ns at the slow corner in the first
-revision and 1.52 ns in the second, and the restructurings of the RTL and the
-closure steps tried so far did not close it (runs/loop_timing.rst,
-runs/closure_setup_repair.rst). Read with ideal clocks on the same parasitics,
-the loop still misses by 1.22 ns, and its worst path carries 3.2 ns of
-buffers against 5.5 ns of logic. Most of the miss is therefore the wiring
-across the array, and the clock tree's skew adds 0.25 ns (run 69). Four
-later attempts missed as well (runs 70 to 73). The flow's ABC scripts take no
-delay target, and its delay-oriented script made the loop 0.5 ns worse at
-placement. Forming the survivor-dependent branch terms a step ahead took
-0.75 ns of logic out of the loop but gained nothing at placement, since the
-metric select and its net across the array remain, and it moved the worst
-path into the branch tables and added 31 to 36% of cell area, so it was not
-adopted. Copies of the pass direction for each candidate, with the
-known-symbol masks registered a step ahead, left the loop where it was
-(run 73). One branch-metric register misses by up to
-0.06 ns in both revisions. The RTL of commit 58a4a7a registers the a-priori
-sums a stage ahead of the branch tables, which leaves that stage met at
-placement and the loop at -0.80 ns there after repair, against -1.03 ns for
-release 1.5 (runs 75 and 76, runs/table_stage.rst). Its release build
-stopped in the closure's incremental global routing (GRT-0267), so neither
-gain has been measured by sign-off (runs/release.rst). The room around the late change's new cells is at 83.7%
-in the worst 40 um bin, above the plan's 60%, and the first revision's clock
-tree already fills the room that placement clears (runs/late_change_room.rst).
+Open, each in signoff/pending with its figure and cause:
+
+- Setup in the add-compare-select loop: -1.27 ns at the slow corner in the
+  first revision and -1.29 ns in the second on the release 1.6 build, where
+  release 1.5 read -1.46 and -1.52 ns. The restructurings of the RTL and the
+  closure steps tried so far did not close it (runs/loop_timing.rst,
+  runs/closure_setup_repair.rst). Read with ideal clocks on release 1.5's
+  parasitics, the loop still missed by 1.22 ns, and its worst path carried
+  3.2 ns of buffers against 5.5 ns of logic, so most of the miss is the wiring
+  across the array, and the clock tree's skew added 0.25 ns (run 69). Four
+  later attempts missed as well (runs 70 to 73). Forming the
+  survivor-dependent branch terms a step ahead took 0.75 ns of logic out of
+  the loop but gained nothing at placement and added 31 to 36% of cell area,
+  so it was not adopted. Registering the a-priori sums a stage ahead of the
+  branch tables (commit 58a4a7a) met `branch[274]` and gained 0.19 ns on the
+  loop at sign-off (runs 75, 76 and 80, runs/table_stage.rst).
+- Setup outside the loop on the release 1.6 build: six endpoints of the
+  canceller and the correlator at up to -0.19 ns in both revisions, which
+  start at `window_values` and `cross_valid`, and in the second revision six
+  registers of the canceller's window behind the patch at up to -0.33 ns.
+- Clock skew on the release 1.6 build: 0.678 ns in the first revision and
+  0.680 ns in the second at the slow corner, with the fix of commit d91b65e
+  shown on a closure pass and not yet built through sign-off.
+- The room around the late change's new cells: 86.9% in the worst 40 um bin
+  on the release 1.6 build (83.7% on release 1.5), above the plan's 60%,
+  since the first revision's clock tree already fills the room that
+  placement clears (runs/late_change_room.rst).
+
 The block is not signed off.
 
-Three sign-off checks pass with a note that limits what they show, in the
-release 1.5 build. Each has been answered in the RTL or by a check of its own
-since then, but no sign-off run of release 1.6 has read the answers yet:
+Sign-off checks pass with the notes below on the release 1.6 build, which
+limit what they show. Each names what stands in for the part left out.
 
-- `rtl`: 38 of 18,429 compare points rest on 64 random runs of 20,000
-  cycles and are not proven. They are bits 1 and 0 of the known-symbol
-  registers (`window_symbol`, `info_symbol`, `info_start`) and the hot bits
-  `forced_hot[1]` to `[3]` and `[5]` to `[7]`, which only ever held 0, since
-  every known symbol is 0 or 4. The RTL of commit 58a4a7a holds a known
-  symbol as its bit 2 alone, and sign-off's rtl check on the placed netlist
-  of that RTL (run 75, runs/table_stage.rst) proved every point: 5,227 of
-  5,227 registers, with no point left on random simulation.
-- `mutants`: two survivors, both now proved to change no output by the
-  project's own proofs. The loader's `tap_write` with `head_valid` held at 1
-  (rtl/eq_loader.sv) is proved by `make mutant-proof-loader` (smtbmc z3,
-  k-induction, 13 s) to give the same loader outputs and the same tap fields
-  in every half that the current load has written. That the engine reads no
-  other half is argued from the RTL and not proved
-  (runs/mutant_proof_loader.rst). The decision gate's enable with
-  `!token_backward[LOOP_STAGE]` held at 1 (rtl/eq_trellis.sv) is proved by
-  `make trellis-gate-proof` to give the same outputs in every cycle from
-  reset, with the decisions compared where the forward memory takes them, on
-  smtbmc yices (306 s) and on smtbmc z3 (1,538 s), both k-induction at
-  depth 1 (runs/mutant_proof.rst). Both proofs assume that the two copies
-  power up in the same unknown state, and each was seen to give a
-  counterexample on a changed copy. Sign-off still draws both mutants and
-  counts them as survivors, within its bars.
-- `crossings`: the shift-mode entry for `rst_n` and `presetn` (the tester
-  drives every reset from its port while test mode bypasses the
-  synchronizers) is listed with its reason and not verified, since the check
-  does not search the shift mode. `make check-scan` now drives each reset
-  from its port in shift mode, alone and together, and reads every chain
-  against the reset values before it shifts the pattern. On release 1.5's
-  netlists of both revisions it passed, and a copy with one reset pin tied
-  high failed at that flop (runs/scan_reset.rst). Recovery and removal at
-  shift speed and a reset with the clocks running are not checked.
+| check | note | what stands in |
+|---|---|---|
+| mutants | two survivors: the decision gate's enable with `!token_backward[LOOP_STAGE]` held at 1 (rtl/eq_trellis.sv), and the loader's `tap_write` with `head_valid` held at 1 (rtl/eq_loader.sv) | `make trellis-gate-proof` proves the first gives the same outputs in every cycle from reset (smtbmc yices, 306 s, and z3, 1,538 s, k-induction at depth 1, runs/mutant_proof.rst). `make mutant-proof-loader` proves the second gives the same loader outputs and the same tap fields in every half that the current load has written (smtbmc z3, 13 s); that the engine reads no other half is argued from the RTL and not proved (runs/mutant_proof_loader.rst). Both proofs assume that the two copies power up in the same unknown state. |
+| equiv, rtl | compared only with `scan_en` and `test_mode` low; `scan_out` not compared | `make check-scan` shifts every chain of the final netlist and drives each reset in shift mode |
+| crossings | the shift mode was not searched, and the shift-mode entry for `rst_n` and `presetn` is listed with its reason and not verified; structure only | `make check-scan` drives each reset from its port in shift mode, alone and together, and reads every chain against the reset values (runs/scan_reset.rst); recovery and removal at shift speed and a reset with the clocks running are not checked; the bench drives traffic and resets across both clocks |
+| drc, lvs | SRAM macros as black boxes; density not checked | the kit's macros are taken as delivered; density is not checked by any own script |
+| ir | static, with ideal supplies at the feed points of power.sources | none; dynamic drop is not analyzed |
+| power | activity from a run without cell delays, so no glitch power | none |
+| corners | the kit's extraction rules are nominal only; maximum and minimum RC are scaled | none |
+| routing | some LEF58_ENCLOSURE rules skipped by the router's checker; non-default-rule nets held to the LEF's spacing | signoff drc on the GDS |
+| coverage | 49 points in constant functions or in code that constants switch off are not counted | none |
+| constrained | `rst_n` and `presetn` are timed by set_max_delay alone | the bench's reset tests at the specified lengths |
 
 The project's own checks that stand beside sign-off are `make check-clocks`
 (insertion delay and skew over all sinks at every corner and mode),
