@@ -15,8 +15,9 @@ add-compare-select loop. Release 1.5 (commit 77a0e4b) is the current release.
 The release 1.6 build (commit 86190c8, with the RTL frozen again at commit
 58a4a7a) ran both revisions through sign-off and misses setup by 0.19 ns less,
 but its clock skew is 0.68 ns at the slow corner, above the 0.6 ns that
-release 1.5 met. Release 1.6 is therefore not adopted until a build with the
-closure's clock fix of commit d91b65e has passed that check (runs/release.rst).
+release 1.5 met. Release 1.6 is therefore not adopted until a clean build
+with the closure's clock fix of commit d91b65e has passed that check, which
+that fix passed on a copy of the same base layout (runs/release.rst).
 The tables below say what is met in each.
 
 ![Routed block](runs/layout.png)
@@ -123,11 +124,14 @@ each revision failed. The skew comes from the 18 registers behind the
 canceller's word gate in tap cell x3y1, which sits behind the unit gate with a
 single balance buffer in front of each gate. The closure's chain trimming
 left those buffers, since it kept the first buffer of every chain. Commit
-d91b65e also trims a chain that ends on one clock gate pin. Its closure pass
-from the same base layout read 0.532 ns of skew and 2.802 ns of insertion on
-sign-off's extraction, against 0.757 and 3.028 ns without it (runs 78 and 79),
-but no build of that commit has passed through sign-off yet. The hand-off
-views of both revisions were built, and are build results, not committed.
+d91b65e also trims a chain that ends on one clock gate pin. Its full closure
+on a copy of the same base layout passed the clock report, with 0.451 ns of
+skew and 2.684 ns of insertion at the slow corner, and its first revision's
+sign-off run read setup at -1.33 ns, 0.064 ns worse than this build with the
+same failing endpoints, whose clocks did not move (run 82). No clean build of
+that commit has run yet, and its second revision had not been signed off when
+this was written. The hand-off views of both revisions of the release 1.6
+build were built, and are build results, not committed.
 
 ## Release 1.5
 
@@ -255,8 +259,9 @@ Open, each in signoff/pending with its figure and cause:
   start at `window_values` and `cross_valid`, and in the second revision six
   registers of the canceller's window behind the patch at up to -0.33 ns.
 - Clock skew on the release 1.6 build: 0.678 ns in the first revision and
-  0.680 ns in the second at the slow corner, with the fix of commit d91b65e
-  shown on a closure pass and not yet built through sign-off.
+  0.680 ns in the second at the slow corner. The fix of commit d91b65e gave
+  0.451 ns on a copy of the same base layout (run 82), and no clean build of
+  it has run yet.
 - The room around the late change's new cells: 86.9% in the worst 40 um bin
   on the release 1.6 build (83.7% on release 1.5), above the plan's 60%,
   since the first revision's clock tree already fills the room that
