@@ -91,6 +91,7 @@ run  RTL                     density  stage reached                     WNS (ns)
 80   frozen (58a4a7a) [8]    0.60     GDS, sign-off run (86190c8)       -1.27 [6]  -191.4 [6]   0.02 [6]   \-        0    1.183        Release builds
 81   late change on 80       0.60     GDS, sign-off run (86190c8)       -1.29 [6]  -196.0 [6]   0.02 [6]   \-        0    1.188        Release builds
 82   frozen (58a4a7a) [8]    0.60     GDS, sign-off run [34]            -1.33 [6]  -195.4 [6]   0.03 [6]   \-        0    1.182        Release builds
+83   late change on 82       0.60     GDS, sign-off run [34]            -1.36 [6]  -201.6 [6]   0.04 [6]   \-        0    1.188        Release builds
 ===  ======================  =======  ================================  =========  ===========  =========  ========  ===  ===========  ======================================
 
 [1] after global placement, since detailed placement did not complete or was not timed.
@@ -197,8 +198,8 @@ detailed routing after its antenna round (runs/release.rst, Closure on the relea
 [33] as run 78, with commit d91b65e's chain trimming in front of single clock gate pins, on six threads
 (runs/release.rst, Clock skew of the release 1.6 build).
 
-[34] the closure of commit d91b65e on a copy of run 80's base layout, and the first revision's sign-off
-run on its result (runs/release.rst, Clock skew of the release 1.6 build).
+[34] the closure of commit d91b65e on a copy of run 80's base layout with the sign-off run of each
+revision on its result (runs/release.rst, Clock skew of the release 1.6 build).
 
 Run 74 was a synthesis alone and has no row (runs/loop_timing.rst, Run G written again).
 

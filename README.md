@@ -128,9 +128,10 @@ d91b65e also trims a chain that ends on one clock gate pin. Its full closure
 on a copy of the same base layout passed the clock report, with 0.451 ns of
 skew and 2.684 ns of insertion at the slow corner, and its first revision's
 sign-off run read setup at -1.33 ns, 0.064 ns worse than this build with the
-same failing endpoints, whose clocks did not move (run 82). No clean build of
-that commit has run yet, and its second revision had not been signed off when
-this was written. The hand-off views of both revisions of the release 1.6
+same failing endpoints, whose clocks did not move (run 82). Its second
+revision passed the clock report too (0.460 ns) and read setup at -1.36 ns
+with four window endpoints at up to -0.06 ns (run 83). No clean build of that
+commit has run yet. The hand-off views of both revisions of the release 1.6
 build were built, and are build results, not committed.
 
 ## Release 1.5
@@ -260,8 +261,8 @@ Open, each in signoff/pending with its figure and cause:
   registers of the canceller's window behind the patch at up to -0.33 ns.
 - Clock skew on the release 1.6 build: 0.678 ns in the first revision and
   0.680 ns in the second at the slow corner. The fix of commit d91b65e gave
-  0.451 ns on a copy of the same base layout (run 82), and no clean build of
-  it has run yet.
+  0.451 and 0.460 ns on a copy of the same base layout (runs 82 and 83), and
+  no clean build of it has run yet.
 - The room around the late change's new cells: 86.9% in the worst 40 um bin
   on the release 1.6 build (83.7% on release 1.5), above the plan's 60%,
   since the first revision's clock tree already fills the room that
