@@ -499,9 +499,11 @@ bounded in the SDC to one period of the receiving clock (``set_max_delay
 -ignore_clock_latency``, with its hold check removed), which keeps the held
 values settled before they are read.
 
-An access takes about four to seven ``pclk`` cycles from its setup phase,
-depending on the phase of the two clocks. An access that follows another at
-once waits up to about five more cycles while the handshake returns to zero.
+At the rated clocks an access takes about four to seven ``pclk`` cycles from
+its setup phase, depending on the phase of the two clocks. An access that
+follows another at once waits up to about five more cycles while the
+handshake returns to zero. A slower ``clk`` makes both longer, because about
+three ``clk`` cycles of each access are spent on the core side.
 Because the held read-data flops have no reset, the APB side drives
 ``apb_prdata`` as zero for every access that ends with ``apb_pslverr`` high.
 
@@ -551,12 +553,12 @@ Release and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset within three ``clk``
-cycles (25.6 ns). The APB side sees the release two or three ``pclk`` cycles
-after the port rises (at least 38.5 ns), so the core is always out of reset
-by the time the APB side sees it released. An access whose setup phase begins within those three
-``pclk`` cycles may end with ``apb_pslverr`` high or be done normally. Either
-outcome is correct, and the access is never done in part or twice. Later
-accesses are done normally.
+cycles, and the APB side sees that two or three ``pclk`` cycles later, so the
+core is always out of reset by the time the APB side sees it released. An
+access whose setup phase begins within three ``clk`` cycles and three ``pclk``
+cycles after ``rst_n`` rises (83.3 ns at the rated clocks) may end with
+``apb_pslverr`` high or be done normally. Either outcome is correct, and the
+access is never done in part or twice. Later accesses are done normally.
 
 After ``presetn`` rises, the APB slave leaves reset on the second or third
 ``pclk`` edge. The APB side's view of the core reset passes through a two-flop
