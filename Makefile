@@ -21,7 +21,7 @@ include eco/layout.mk
 all: final
 
 # run the landing checks
-test: check-function check-mutants model-check check-first-access ci-place check-floorplan check-early
+test: check-function check-mutants bench8 model-check check-first-access ci-place check-floorplan check-early
 	@echo "make test: every landing check passed"
 
 # check design.json, the lock, the bench and coverage on the RTL

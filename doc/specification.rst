@@ -260,8 +260,9 @@ works as described above. With ``STATES = 4`` it is a set-partitioned
 reduced-state equalizer with the same throughput, the same memories and the
 same soft output format. Everything not named here is unchanged. The block
 is built with ``STATES = 4``, which the top sets. The 8-state trellis stays in
-the RTL behind the parameter, and the engine's unit bench runs both against
-the model.
+the RTL behind the parameter. The engine's unit bench runs both against the
+model, and ``make bench8`` runs every testbench run with the top built at
+eight states against the model's eight-state cases.
 
 The eight symbols are split into four subsets of two antipodal points, and
 ``subset(m) = m mod 4``. State ``u`` (0 to 3) at step ``n`` is the subset of

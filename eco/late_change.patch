@@ -157,7 +157,7 @@
  
    // run options
    string test_name = "workload";
-@@ -34,6 +34,11 @@
+@@ -35,6 +35,11 @@
    real clk_period_ns = 8.547;
    int error_count = 0;
  
@@ -169,7 +169,7 @@
    // design ports
    logic clk = 1'b0;
    logic rst_n = 1'b1;
-@@ -142,9 +147,14 @@
+@@ -151,9 +156,14 @@
    int case_smp_beats = 0;
    int case_ext_beats = 0;
    int case_latency = 0;
@@ -181,10 +181,10 @@
 +      $display("bench: case %s replaced by its twin, apriori_weight kept clear", name);
 +      name = name.substr(0, name.len() - 10);
 +    end
-     folder = $sformatf("tests/cases/%s", name);
+     folder = $sformatf("%s/%s", cases_folder, name);
      foreach (case_word[index]) case_word[index] = 32'hFFFF_FFFF;
      foreach (smp_beat[index]) smp_beat[index] = 32'hDEAD_BEEF;
-@@ -162,6 +172,11 @@
+@@ -171,6 +181,11 @@
      case_ext_beats = int'(case_word[4]);
      case_latency = int'(case_word[5]);
      case_slots = $countones(case_word[0][3:0]);
@@ -196,7 +196,7 @@
      if (case_word[6] !== 32'h0 || case_mask < 1 || case_mask > 15)
        stop_with_error($sformatf("case %s: header is missing or damaged", name));
      if (case_iterations < 1 || case_iterations > 6 || case_gain < 0 || case_gain > 8)
-@@ -185,8 +200,8 @@
+@@ -194,8 +209,8 @@
        stop_with_error($sformatf("case %s: smp.hex does not hold %0d beats", name, case_smp_beats));
      if (ext_beat[case_ext_beats - 1][63:60] != 4'h0 || ext_beat[case_ext_beats][63:60] != 4'hF)
        stop_with_error($sformatf("case %s: ext.hex does not hold %0d beats", name, case_ext_beats));
@@ -207,7 +207,7 @@
    endtask
  
    // Keep only the slots of mask. Each slot is equalized on its own bursts and decoder values alone, so the kept
-@@ -594,6 +609,7 @@
+@@ -603,6 +618,7 @@
      apb_err_seen = 1'b0;
      apb_rdata_seen = '0;
      apb_waits = 0;
@@ -215,7 +215,7 @@
  
      // setup phase
      if (!apb_chained) @(posedge pclk);
-@@ -657,7 +673,7 @@
+@@ -666,7 +682,7 @@
  
    function automatic void note_write(logic [11:0] address, logic [31:0] data);
      if (address == ADDR_CTRL) begin
@@ -224,7 +224,7 @@
        if (data[0]) done_expected = 1'b0;
      end
      if (address == ADDR_IRQ && data[0]) pending_expected = 1'b0;
-@@ -750,7 +766,7 @@
+@@ -759,7 +775,7 @@
      if (mask != 0) keep_slots(mask);
      open_request++;
      wait (open_ack == open_request);
@@ -233,7 +233,7 @@
      apb_write(ADDR_CTRL, ctrl);
      $display("bench: %0.1f ns: started case %s", $realtime, name);
    endtask
-@@ -867,6 +883,7 @@
+@@ -876,6 +892,7 @@
    task automatic run_workload();
      check_stream_rate = 1'b1;
      run_case("workload", 1'b1, 1'b1);
@@ -241,7 +241,7 @@
    endtask
  
    // run: back-pressure in every other cycle
-@@ -908,8 +925,8 @@
+@@ -917,8 +934,8 @@
      int refused;
      real offset;
  
@@ -252,7 +252,7 @@
      beats = $urandom_range(5, 135);
      wait (ext_count >= beats || block_complete);
      @(posedge clk);
-@@ -1021,7 +1038,7 @@
+@@ -1030,7 +1047,7 @@
        apb_read(ADDR_CTRL, seen);
        if (!cut) begin
          note_write(ADDR_CTRL, value);
@@ -261,7 +261,7 @@
          ctrl_expected = seen;
        end
        if (seen !== ctrl_expected)
-@@ -1109,13 +1126,13 @@
+@@ -1118,13 +1135,13 @@
  
      // read and write of CTRL
      apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
@@ -278,7 +278,7 @@
      apb_write(ADDR_CTRL, 32'h0000_0702);
      apb_expect(ADDR_CTRL, 32'h0000_0702);
  
-@@ -1157,11 +1174,12 @@
+@@ -1166,11 +1183,12 @@
      start_block("one_slot_2", 1'b1);
      apb_expect(ADDR_STATUS, 32'h1, 32'h0001_0001);
      apb_write(ADDR_CTRL, 32'h0000_0213, 1'b1);
@@ -294,7 +294,7 @@
  
      // irq follows irq_en while done_pending is set
      wait_pclk(8);
-@@ -1170,6 +1188,14 @@
+@@ -1179,6 +1197,14 @@
      apb_write(ADDR_CTRL, 32'h0000_01F2);
      finish_block(1'b1, 1'b1, 1'b0);
  
@@ -309,7 +309,7 @@
      // done stays until the next start, which clears it
      apb_expect(ADDR_STATUS, 32'h0001_0000, 32'h0001_0001);
      start_block("one_slot_1", 1'b0);
-@@ -1184,6 +1210,17 @@
+@@ -1193,6 +1219,17 @@
      check_stream_rate = 1'b1;
      run_case("one_slot_1");
      run_case("one_slot_2");
@@ -327,7 +327,7 @@
    endtask
  
    // watchdog
-@@ -1199,9 +1236,14 @@
+@@ -1208,10 +1245,15 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -336,14 +336,15 @@
 +      ctrl_fields = 32'h0000_07F2;
 +    end
      void'($value$plusargs("period_ns=%f", clk_period_ns));
+     void'($value$plusargs("cases=%s", cases_folder));
      void'($urandom(seed));
 -    $display("bench: run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 +    $display("bench: run %s, seed %0d, clk period %0.3f ns, apriori_weight %s", test_name, seed, clk_period_ns,
 +             weight_allowed ? "as each case sets it" : "kept clear");
-     power_up();
- 
-     case (test_name)
-@@ -1214,7 +1256,7 @@
+ `ifdef BENCH_STATES
+     $display("bench: top built with STATES = %0d", `BENCH_STATES);
+ `endif
+@@ -1228,7 +1270,7 @@
        "registers": run_registers();
        "one_slot": run_one_slot();
        "gaps": run_case("gaps");

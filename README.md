@@ -163,8 +163,9 @@ KLayout and Python 3 with NumPy.
 ## Test command
 
 `make test` runs the landing checks, and `.ci/run` calls it: signoff's lock,
-design, bench and coverage checks and its mutants on the RTL, the model's
-regeneration of the test cases, the first-access bench (`make
+design, bench and coverage checks and its mutants on the RTL, every bench
+run with the top built at eight states against the model's eight-state cases
+(`make bench8`), the model's regeneration of the test cases, the first-access bench (`make
 check-first-access`, which holds one synchronizer's first stage back by a
 cycle at each release of `presetn` and requires every first access after it
 to be done normally), the flow through global placement with its
